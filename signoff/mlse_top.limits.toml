@@ -1,0 +1,69 @@
+# Biskra-MLSE top level: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 24000
+
+[limits]
+ir_drop_pct = 2.5
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# Static drop assumes 3.0 mW per 256x64, 2.0 mW per 256x32 and 0.5 mW for the 64x28.
+# Their Liberty already gives each about 2.7 mW at 948.66 MHz, so only the 256x64
+# needs an addition; the other two are analysed above the assumed figure.
+[power.macro_mw]
+fakeram_256x64 = 0.3
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.054
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 20.0
+uncertainty_ns = [0.400, 0.400]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.port]]
+name = ["sample_*"]
+modes = ["func"]
+input_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = ["decision_*"]
+modes = ["func"]
+output_ns = [0.0, 0.530]
+load_ff = 20.0
+
+[[timing.port]]
+name = ["ring_*"]
+modes = ["func"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[goal]]
+figure = "bench_decisions_per_cycle"
+min = 14.0
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 280
+
+[[goal]]
+figure = "bench_latency_spread_cycles"
+max = 0
