@@ -432,7 +432,8 @@ the core reset through a synchronizer: a request that meets a core in reset,
 or whose transfer is open when the core reset arrives, is answered with an
 error reply, and the handshake returns to idle.
 
-**Ring reset.** In ring reset the node passes nothing and drops its reply and
+**Ring reset.** The node leaves ring reset at the second rising edge of
+``ring_clk`` after ``ring_rst_n`` rises. In ring reset the node passes nothing and drops its reply and
 its open transfer. The core side sees the ring reset through a synchronizer
 and returns its side of the handshake to idle, abandoning an access that has
 not yet been made. An access already made stays made.
@@ -493,3 +494,103 @@ beat 0 on the port                         259
 Beat 14 needs word 13 and is on the port in cycle ``L+14`` = 273, so
 ``L`` = 259. The requirement is a constant of at most 280, which leaves 21
 cycles for later pipelining.
+
+Floorplan
+=========
+
+The tile is the only hardened partition. Its outline follows from its
+synthesized cell area at the starting utilization of 58%, near 74 x 74 um
+for the estimated 25,000 cells. The two engines sit one above the other, each
+flowing from west to east, and the statistics file and the slicer lie in the
+band between them, where both engines read them. The tile routes on M1 to
+M6. Its pins keep to their edges: ``feed_*`` on the west, ``dec_*`` on the
+east, and ``tbl_*``, ``clk``, ``rst_n`` and the scan ports on the north. The
+west and east pins are grouped towards the north end of their edges.
+
+The top is a rectangle of about 2.5:1, near 440 x 176 um. The tiles sit in
+two rows of four, with channels of at most 10 um between them. The bottom
+row is placed R0 and the top row MX, so every tile's north edge faces the
+channel between the rows, and its west inputs and east outputs sit near that
+channel. The channel carries the feed bus east, the merged decision and
+report buses east, the broadcast bus west, the clock trunk and the scan
+chains. Nothing horizontal is routed over the tiles, since they use up to M6
+and the top's only other signal layer, M7, runs vertically.
+
+At the west end the four input macros stand in two columns, north and south
+of the channel's axis, with their pin edges facing a logic column between
+them. The samples enter at mid-height, and the feed register sits at the
+mouth of the channel. At the east end the two output macros face west onto
+the output and adaptation logic, with the 64x28 table beside it, and the
+decisions leave at mid-height between the macros. The ring node sits in the
+north-east corner under the ring pins, and ``clk``, ``rst_n`` and the scan
+ports are on the south edge.
+
+Clocks
+======
+
+``clk`` enters on the south edge and drives one tree for the top's registers,
+the SRAMs and the eight tiles. The top's tree reaches each tile's clock pin
+early by the tile's own insertion delay, so that tile and top registers are
+balanced, and the SRAMs' clock pins hang on the register tree rather than on
+a tree of their own. ``ring_clk`` drives only the ring node's registers in
+the north-east corner. The two clocks are asynchronous: the only paths
+between them are the handshake, its held data and the reset synchronizers,
+and each is bounded by a maximum delay. In ``shift`` both clocks run at
+10 ns.
+
+Timing budgets
+==============
+
+A top register drives each tile input across up to 330 um of channel, and
+each tile output reaches a top register across the same. The 1,054 ps are
+shared as follows.
+
+================================================  ========
+share                                             ps
+================================================  ========
+tile side, pin to first register or back          300
+top side, register, wire, OR merge                650
+setup uncertainty                                 30
+clock variation across the levels in flat timing  74
+================================================  ========
+
+The tile is constrained with 754 ps of input and output delay against its
+mean clock arrival, and the top with the tile's timing view. A flat timing
+run of both levels checks the budgets. The top's ports have 420 ps of input
+delay on the samples, 530 ps of output delay on the decisions and 8 ns on the
+ring ports.
+
+Power
+=====
+
+Tiles use M1 and M2 rails with M5 and M6 straps, and bring their supplies out
+on M6. The top has a mesh on M8 and M9, dropped through M7 onto the tiles'
+M6 straps and onto the macros' M4 pins through a macro grid, and is fed from
+bump rows on M9. The static drop of 3% per rail is shared as 0.5% in the tile
+and 2.5% in the top, since the top's mesh carries the whole block's current
+and the west end, with four macros in about 40 x 100 um, is its densest part.
+The macros are taken at 3.0 mW per 256x64, 2.0 mW per 256x32 and 0.5 mW for
+the 64x28. Their Liberty already gives each about 2.7 mW at this clock, so
+sign-off adds 0.3 mW to each 256x64 and takes the others at their Liberty
+power, which is above the assumed figure.
+
+Size
+====
+
+=================================================  ========
+unit                                               cells
+=================================================  ========
+engine: 16 branch-metric units                     4,500
+engine: add-compare-select, survivors, words       3,000
+tile: two engines                                  15,000
+tile: statistics file, read selects, slicer        3,500
+tile: edge registers, control, buffering           6,500
+top: input and output control, gearbox, merge      4,000
+top: adaptation, ring node, registers, crossings   3,500
+top: repeaters and clock tree                      4,500
+total: eight tiles and the top                     212,000
+=================================================  ========
+
+The survivor depth moves a tile by about 300 cells between 12 and 16, and is
+set from the first synthesis to bring the tile nearest 25,000 cells. The
+counts measured at each synthesis are kept in the run records.
