@@ -1,0 +1,20 @@
+// Adaptation table wrapper around the fakeram7_64x28 macro
+module mlse_table_ram (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [5:0]  address,
+  input  logic [27:0] write_data,
+  output logic [27:0] read_data
+);
+
+  fakeram7_64x28 macro (
+    .rd_out  (read_data),
+    .addr_in (address),
+    .we_in   (write),
+    .wd_in   (write_data),
+    .clk     (clk),
+    .ce_in   (enable)
+  );
+
+endmodule

@@ -1,0 +1,400 @@
+// Biskra-MLSE top level
+module mlse_top
+  import mlse_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic [WORD_BITS-1:0]       sample_data,
+  input  logic                       sample_valid,
+  input  logic                       sample_sop,
+  output logic [27:0]                decision_data,
+  output logic                       decision_valid,
+  output logic                       decision_sop,
+  input  logic                       ring_clk,
+  input  logic                       ring_rst_n,
+  input  logic                       ring_in_valid,
+  input  logic [RING_DATA_BITS-1:0]  ring_in_data,
+  output logic                       ring_out_valid,
+  output logic [RING_DATA_BITS-1:0]  ring_out_data,
+  input  logic                       scan_en,
+  input  logic                       test_mode,
+  input  logic [TOP_SCAN_CHAINS-1:0] scan_in,
+  output logic [TOP_SCAN_CHAINS-1:0] scan_out
+);
+
+  // {t2, t1, t0} = {32, 0, -32}
+  localparam logic [THRESH_BITS-1:0] THRESHOLDS_RESET = {7'd32, 7'd0, 7'h60};
+
+  logic                         core_rst_n;
+  logic                         tile_rst_n;
+  logic [THRESH_BITS-1:0]       tile_thresholds;
+
+  logic [WORD_BITS-1:0]         port_data;
+  logic                         port_valid;
+  logic [3:0]                   phase;
+  logic [15:0]                  slot;
+  logic                         live;
+  logic                         arm_event;
+  logic                         armed;
+  logic                         draining;
+  logic                         slot_boundary;
+  logic [ENGINES-1:0]           kept;
+  logic [15:0]                  drop_count;
+
+  logic [WORD_BITS-1:0]         feed_data;
+  logic [ENGINES-1:0]           feed_start;
+  logic [ENGINES-1:0]           feed_load;
+  logic [ENGINES-1:0]           feed_keep;
+  logic [ENGINES-1:0]           feed_mark;
+
+  logic [TILES-1:0][31:0]       tile_word;
+  logic [TILES-1:0]             tile_word_valid;
+  logic [TILES-1:0]             tile_report_valid;
+  logic [TILES-1:0][5:0]        tile_report_index;
+  logic [TILES-1:0][SAMPLE_BITS-1:0] tile_report_sample;
+  logic [TILES-1:0][TILE_SCAN_CHAINS-1:0] tile_scan_out;
+  logic                         unused_scan_in;
+
+  logic                         report_valid;
+  logic [5:0]                   report_index;
+  logic [SAMPLE_BITS-1:0]       report_sample;
+
+  logic                         tbl_write;
+  logic [5:0]                   tbl_index;
+  logic [ENTRY_BITS-1:0]        tbl_entry;
+  logic                         load_done;
+
+  logic                         rearm;
+  logic                         drop_clear;
+  logic                         adapt_enable;
+  logic [THRESH_BITS-1:0]       thresholds;
+  logic                         table_request;
+  logic                         table_write;
+  logic [5:0]                   table_index;
+  logic [TABLE_BITS-1:0]        table_write_data;
+  logic                         table_done;
+  logic [TABLE_BITS-1:0]        table_read_data;
+
+  // core reset
+  mlse_reset_sync u_core_reset (
+    .clk           (clk),
+    .async_reset_n (rst_n),
+    .reset_n       (core_rst_n)
+  );
+
+  always_ff @(posedge clk) begin
+    tile_rst_n <= core_rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      tile_thresholds <= THRESHOLDS_RESET;
+    end else begin
+      tile_thresholds <= thresholds;
+    end
+  end
+
+  // segment grid
+  mlse_grid u_grid (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .sample_data  (sample_data),
+    .sample_valid (sample_valid),
+    .sample_sop   (sample_sop),
+    .rearm        (rearm),
+    .drop_clear   (drop_clear),
+    .port_data    (port_data),
+    .port_valid   (port_valid),
+    .phase        (phase),
+    .slot         (slot),
+    .live         (live),
+    .arm_event    (arm_event),
+    .armed        (armed),
+    .draining     (draining),
+    .slot_boundary (slot_boundary),
+    .kept         (kept),
+    .drop_count   (drop_count)
+  );
+
+  // input buffer and feed
+  mlse_input_buffer u_input_buffer (
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .phase      (phase),
+    .slot       (slot[4:0]),
+    .live       (live),
+    .arm_event  (arm_event),
+    .port_valid (port_valid),
+    .port_data  (port_data),
+    .kept       (kept),
+    .feed_data  (feed_data),
+    .feed_start (feed_start),
+    .feed_load  (feed_load),
+    .feed_keep  (feed_keep),
+    .feed_mark  (feed_mark)
+  );
+
+  // tiles
+
+  mlse_tile u_tile_0 (
+    .clk               (clk),
+    .rst_n             (tile_rst_n),
+    .feed_data         (feed_data),
+    .feed_start        (feed_start[1:0]),
+    .feed_load         (feed_load[1:0]),
+    .feed_keep         (feed_keep[1:0]),
+    .feed_mark         (feed_mark[1:0]),
+    .tbl_write         (tbl_write),
+    .tbl_index         (tbl_index),
+    .tbl_entry         (tbl_entry),
+    .tbl_thresh        (tile_thresholds),
+    .dec_word          (tile_word[0]),
+    .dec_word_valid    (tile_word_valid[0]),
+    .dec_report_valid  (tile_report_valid[0]),
+    .dec_report_index  (tile_report_index[0]),
+    .dec_report_sample (tile_report_sample[0]),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .scan_in           (scan_in[1:0]),
+    .scan_out          (tile_scan_out[0])
+  );
+
+  mlse_tile u_tile_1 (
+    .clk               (clk),
+    .rst_n             (tile_rst_n),
+    .feed_data         (feed_data),
+    .feed_start        (feed_start[3:2]),
+    .feed_load         (feed_load[3:2]),
+    .feed_keep         (feed_keep[3:2]),
+    .feed_mark         (feed_mark[3:2]),
+    .tbl_write         (tbl_write),
+    .tbl_index         (tbl_index),
+    .tbl_entry         (tbl_entry),
+    .tbl_thresh        (tile_thresholds),
+    .dec_word          (tile_word[1]),
+    .dec_word_valid    (tile_word_valid[1]),
+    .dec_report_valid  (tile_report_valid[1]),
+    .dec_report_index  (tile_report_index[1]),
+    .dec_report_sample (tile_report_sample[1]),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .scan_in           (scan_in[3:2]),
+    .scan_out          (tile_scan_out[1])
+  );
+
+  mlse_tile u_tile_2 (
+    .clk               (clk),
+    .rst_n             (tile_rst_n),
+    .feed_data         (feed_data),
+    .feed_start        (feed_start[5:4]),
+    .feed_load         (feed_load[5:4]),
+    .feed_keep         (feed_keep[5:4]),
+    .feed_mark         (feed_mark[5:4]),
+    .tbl_write         (tbl_write),
+    .tbl_index         (tbl_index),
+    .tbl_entry         (tbl_entry),
+    .tbl_thresh        (tile_thresholds),
+    .dec_word          (tile_word[2]),
+    .dec_word_valid    (tile_word_valid[2]),
+    .dec_report_valid  (tile_report_valid[2]),
+    .dec_report_index  (tile_report_index[2]),
+    .dec_report_sample (tile_report_sample[2]),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .scan_in           (scan_in[5:4]),
+    .scan_out          (tile_scan_out[2])
+  );
+
+  mlse_tile u_tile_3 (
+    .clk               (clk),
+    .rst_n             (tile_rst_n),
+    .feed_data         (feed_data),
+    .feed_start        (feed_start[7:6]),
+    .feed_load         (feed_load[7:6]),
+    .feed_keep         (feed_keep[7:6]),
+    .feed_mark         (feed_mark[7:6]),
+    .tbl_write         (tbl_write),
+    .tbl_index         (tbl_index),
+    .tbl_entry         (tbl_entry),
+    .tbl_thresh        (tile_thresholds),
+    .dec_word          (tile_word[3]),
+    .dec_word_valid    (tile_word_valid[3]),
+    .dec_report_valid  (tile_report_valid[3]),
+    .dec_report_index  (tile_report_index[3]),
+    .dec_report_sample (tile_report_sample[3]),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .scan_in           (scan_in[7:6]),
+    .scan_out          (tile_scan_out[3])
+  );
+
+  mlse_tile u_tile_4 (
+    .clk               (clk),
+    .rst_n             (tile_rst_n),
+    .feed_data         (feed_data),
+    .feed_start        (feed_start[9:8]),
+    .feed_load         (feed_load[9:8]),
+    .feed_keep         (feed_keep[9:8]),
+    .feed_mark         (feed_mark[9:8]),
+    .tbl_write         (tbl_write),
+    .tbl_index         (tbl_index),
+    .tbl_entry         (tbl_entry),
+    .tbl_thresh        (tile_thresholds),
+    .dec_word          (tile_word[4]),
+    .dec_word_valid    (tile_word_valid[4]),
+    .dec_report_valid  (tile_report_valid[4]),
+    .dec_report_index  (tile_report_index[4]),
+    .dec_report_sample (tile_report_sample[4]),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .scan_in           (scan_in[9:8]),
+    .scan_out          (tile_scan_out[4])
+  );
+
+  mlse_tile u_tile_5 (
+    .clk               (clk),
+    .rst_n             (tile_rst_n),
+    .feed_data         (feed_data),
+    .feed_start        (feed_start[11:10]),
+    .feed_load         (feed_load[11:10]),
+    .feed_keep         (feed_keep[11:10]),
+    .feed_mark         (feed_mark[11:10]),
+    .tbl_write         (tbl_write),
+    .tbl_index         (tbl_index),
+    .tbl_entry         (tbl_entry),
+    .tbl_thresh        (tile_thresholds),
+    .dec_word          (tile_word[5]),
+    .dec_word_valid    (tile_word_valid[5]),
+    .dec_report_valid  (tile_report_valid[5]),
+    .dec_report_index  (tile_report_index[5]),
+    .dec_report_sample (tile_report_sample[5]),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .scan_in           (scan_in[11:10]),
+    .scan_out          (tile_scan_out[5])
+  );
+
+  mlse_tile u_tile_6 (
+    .clk               (clk),
+    .rst_n             (tile_rst_n),
+    .feed_data         (feed_data),
+    .feed_start        (feed_start[13:12]),
+    .feed_load         (feed_load[13:12]),
+    .feed_keep         (feed_keep[13:12]),
+    .feed_mark         (feed_mark[13:12]),
+    .tbl_write         (tbl_write),
+    .tbl_index         (tbl_index),
+    .tbl_entry         (tbl_entry),
+    .tbl_thresh        (tile_thresholds),
+    .dec_word          (tile_word[6]),
+    .dec_word_valid    (tile_word_valid[6]),
+    .dec_report_valid  (tile_report_valid[6]),
+    .dec_report_index  (tile_report_index[6]),
+    .dec_report_sample (tile_report_sample[6]),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .scan_in           (scan_in[13:12]),
+    .scan_out          (tile_scan_out[6])
+  );
+
+  mlse_tile u_tile_7 (
+    .clk               (clk),
+    .rst_n             (tile_rst_n),
+    .feed_data         (feed_data),
+    .feed_start        (feed_start[15:14]),
+    .feed_load         (feed_load[15:14]),
+    .feed_keep         (feed_keep[15:14]),
+    .feed_mark         (feed_mark[15:14]),
+    .tbl_write         (tbl_write),
+    .tbl_index         (tbl_index),
+    .tbl_entry         (tbl_entry),
+    .tbl_thresh        (tile_thresholds),
+    .dec_word          (tile_word[7]),
+    .dec_word_valid    (tile_word_valid[7]),
+    .dec_report_valid  (tile_report_valid[7]),
+    .dec_report_index  (tile_report_index[7]),
+    .dec_report_sample (tile_report_sample[7]),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .scan_in           (scan_in[15:14]),
+    .scan_out          (tile_scan_out[7])
+  );
+
+  // The core and ring chains are stitched later in the flow.
+  assign scan_out = {{(TOP_SCAN_CHAINS - 2 * TILES){1'b0}}, tile_scan_out};
+  assign unused_scan_in = ^scan_in[TOP_SCAN_CHAINS-1:2*TILES];
+
+  // output buffer
+  mlse_output_buffer u_output_buffer (
+    .clk                (clk),
+    .rst_n              (core_rst_n),
+    .test_mode          (test_mode),
+    .phase              (phase),
+    .slot               (slot[4:0]),
+    .arm_event          (arm_event),
+    .tile_word          (tile_word),
+    .tile_word_valid    (tile_word_valid),
+    .tile_report_valid  (tile_report_valid),
+    .tile_report_index  (tile_report_index),
+    .tile_report_sample (tile_report_sample),
+    .report_valid       (report_valid),
+    .report_index       (report_index),
+    .report_sample      (report_sample),
+    .decision_data      (decision_data),
+    .decision_valid     (decision_valid),
+    .decision_sop       (decision_sop)
+  );
+
+  // adaptation
+  mlse_adaptation u_adaptation (
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .test_mode        (test_mode),
+    .phase            (phase[1:0]),
+    .report_valid     (report_valid),
+    .report_index     (report_index),
+    .report_sample    (report_sample),
+    .adapt_enable     (adapt_enable),
+    .table_request    (table_request),
+    .table_write      (table_write),
+    .table_index      (table_index),
+    .table_write_data (table_write_data),
+    .table_done       (table_done),
+    .table_read_data  (table_read_data),
+    .load_done        (load_done),
+    .tbl_write        (tbl_write),
+    .tbl_index        (tbl_index),
+    .tbl_entry        (tbl_entry)
+  );
+
+  // ring node
+  mlse_ring u_ring (
+    .ring_clk         (ring_clk),
+    .ring_rst_n       (ring_rst_n),
+    .ring_in_valid    (ring_in_valid),
+    .ring_in_data     (ring_in_data),
+    .ring_out_valid   (ring_out_valid),
+    .ring_out_data    (ring_out_data),
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .core_rst_n       (core_rst_n),
+    .test_mode        (test_mode),
+    .slot_boundary    (slot_boundary),
+    .slot_number      (slot),
+    .armed            (armed),
+    .draining         (draining),
+    .load_done        (load_done),
+    .drop_count       (drop_count),
+    .drop_clear       (drop_clear),
+    .adapt_enable     (adapt_enable),
+    .thresholds       (thresholds),
+    .rearm            (rearm),
+    .table_request    (table_request),
+    .table_write      (table_write),
+    .table_index      (table_index),
+    .table_write_data (table_write_data),
+    .table_done       (table_done),
+    .table_read_data  (table_read_data)
+  );
+
+endmodule
