@@ -93,13 +93,18 @@ addr     name             acc   fields
 0x00     ``ID``           R     ``0x4D4C5345``
 0x01     ``CONTROL``      RW    [0] ``adapt``, staged; [1] ``rearm``, write 1, reads 0
 0x02     ``THRESHOLDS``   RW    [6:0] ``t0``, [14:8] ``t1``, [22:16] ``t2``; staged
-0x03     ``STATUS``       R     [0] effective adapt, [1] load done, [2] armed,
-                                [3] draining, [4] change pending, [31:16] slot counter
+0x03     ``STATUS``       R     [0] effective adapt, [1] load done, [2] armed
+                                (draining too), [3] draining, [4] change pending,
+                                [31:16] slot counter
 0x04     ``CHANGE_SLOT``  R     [15:0] slot at which the last staged write took effect
 0x05     ``DROP_COUNT``   RW    [15:0] dropped slots with traffic, saturating; a write clears
 0x06     ``TABLE_INDEX``  RW    [5:0] table index
 0x07     ``TABLE_ENTRY``  RW    [27:14] ``mean_q``, [13:0] ``var_q`` of ``TABLE_INDEX``
 =======  ===============  ====  ==========================================================
+
+Request data bits 31:28 are ignored by every register. A write of
+``TABLE_ENTRY`` is refused when either enable is 1 as the request reaches the
+core.
 
 Reset values: ``CONTROL`` 0, ``THRESHOLDS`` ``0x00200060`` (32, 0, -32),
 ``CHANGE_SLOT`` 0, ``DROP_COUNT`` 0, ``TABLE_INDEX`` 0. Reads of ``CONTROL``

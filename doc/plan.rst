@@ -46,7 +46,8 @@ A segment is 16 consecutive cycles with ``sample_valid`` high and
 After core reset the grid is *unarmed*. The first cycle in which the port
 register holds ``sample_valid`` and ``sample_sop`` together arms the grid.
 That cycle gets phase 0, and its slot gets slot number 0. The 16-bit slot
-counter then counts up in every cycle with phase 0, and wraps. Slot ``k``
+counter then counts up in every cycle with phase 0, and wraps. While the grid
+is unarmed the slot counter holds its value (0 after reset). Slot ``k``
 belongs to engine ``k mod 16``. While the grid is unarmed, the phase counter
 runs freely from reset and nothing on the sample ports is stored or counted.
 
@@ -71,7 +72,8 @@ Re-arming
 ---------
 
 A write of 1 to ``CONTROL.rearm`` asks for a new phase. It is staged like the
-other settings and takes effect at the next slot boundary, slot ``S``. From
+other settings and takes effect at the next slot boundary, slot ``S``. A
+re-arm that takes effect while the grid is draining or unarmed is ignored. From
 there the grid *drains* for 18 slots: the phase keeps running, slots ``S`` to
 ``S+17`` are dropped and counted as above, and the segments accepted before
 ``S`` finish normally and leave at their constant latency. At the boundary of
@@ -323,9 +325,10 @@ Otherwise it does nothing.
 cycle  work
 =====  ===================================================================
 f0     table read of the report's index
-f1     ``e = y - (mean_q >>> 6)``; ``e*e``; new mean
-f2     new variance, saturated
-f3     table write; conversion to the tile entry; broadcast register
+f1     ``|e|`` with ``e = y - (mean_q >>> 6)``; the variance's decay term
+f2     ``e*e``; new mean; new variance at full width
+f3     saturation; table write; conversion to the tile entry
+f4     broadcast register at the tiles' north edges
 =====  ===================================================================
 
 With ``y`` the reported sample::
@@ -374,13 +377,16 @@ Settings
 --------
 
 Ring writes of ``CONTROL`` and ``THRESHOLDS`` are staged in the core and take
-effect at the next slot boundary, the end of a cycle in phase 15. The
+effect at the next slot boundary, the end of a cycle in phase 15. A write made
+in a phase-15 cycle waits for the following boundary. Every such write counts
+as a change, a write of the same value too. The
 effective enable then applies to frames whose ``f0`` is in or after the new
 slot's first cycle, and the effective thresholds go to the tiles on
 ``tbl_thresh``, so that the slot ``S`` that starts there is the first sliced
 with them. ``CHANGE_SLOT`` records the slot number ``S`` of the last boundary
 at which a staged write took effect. The staging applies while the grid is
-unarmed too, at the free-running phase.
+unarmed too, at the free-running phase, and ``CHANGE_SLOT`` then records the
+held slot count.
 
 Ring
 ----
@@ -452,7 +458,10 @@ mode       use
 ``shift``  ``scan_en`` and ``test_mode`` at 1; both clocks 10 ns
 =========  ====================================================
 
-Every flip-flop is a scan flop except the four synchronizers' stages. Each
+Every flip-flop is a scan flop except the stages of the synchronizers (the
+core and ring reset synchronizers, the two cross-domain reset synchronizers
+and the two handshake synchronizers). In ``test_mode`` the reset
+synchronizers are bypassed, so the resets come straight from their pins. Each
 clock domain has its own chains, so no lockup latch is needed. Clock gates
 are ICG cells behind a wrapper, opened by ``test_mode``, and every gate's
 enable includes its domain's reset, so a gated register resets like any

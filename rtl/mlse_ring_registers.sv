@@ -76,6 +76,7 @@ module mlse_ring_registers (
   logic        change_pending;
   logic        apply;
   logic [15:0] change_slot;
+  logic [15:0] next_slot;
 
   // request from the ring
   mlse_sync request_sync (
@@ -234,6 +235,10 @@ module mlse_ring_registers (
     end
   end
 
+  // While the grid is unarmed the slot counter holds, and no slot starts at
+  // the boundary, so the change is recorded against the held count.
+  assign next_slot = armed ? slot_number + 16'd1 : slot_number;
+
   // effective settings
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -243,7 +248,7 @@ module mlse_ring_registers (
     end else if (apply) begin
       adapt_enable <= control_adapt;
       thresholds <= staged_thresholds;
-      change_slot <= slot_number + 16'd1;
+      change_slot <= next_slot;
     end
   end
 
