@@ -88,7 +88,7 @@ second reading of the plan. Bench runs are those of the testbench
        needs word 13.
      - medium
      - Every register is counted from the first sample on the port, giving
-       259 for a survivor depth of 16.
+       255 for the survivor depth of 12 (259 for 16).
      - bench ``workload`` (``latency_cycles`` and ``latency_spread_cycles``).
    * - R9
      - A 300 ps tile side and a 700 ps top side leave 24 ps of the period in

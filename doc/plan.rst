@@ -79,8 +79,8 @@ there the grid *drains* for 18 slots: the phase keeps running, slots ``S`` to
 ``S`` finish normally and leave at their constant latency. At the boundary of
 slot ``S+18`` the grid becomes unarmed, and the next ``sample_sop`` sets a new
 phase and restarts the slot counter at 0. The drain is 288 cycles, longer than
-the 275 cycles that the last accepted segment needs until its last beat has
-left (latency 259 plus 16 beats), and longer than the last report of that
+the 271 cycles that the last accepted segment needs until its last beat has
+left (latency 255 plus 16 beats), and longer than the last report of that
 segment. So no schedule of an accepted segment is cut by the new phase.
 
 Input buffer
@@ -184,7 +184,8 @@ register exchange      ``T(k)+10+n``      survivors after symbol ``n``; best sta
 decision               ``T(k)+11+n``      decision of symbol ``n-D+1``
 =====================  =================  ==========================================
 
-``D`` is ``SURVIVOR_DEPTH`` (12 to 16; the build uses 16).
+``D`` is ``SURVIVOR_DEPTH`` (12 to 16; the build uses 12, which brings
+the tile nearest its estimated size, as the run records show).
 
 **Select.** ``y`` is sample ``n mod 16`` of the current word. The engine
 holds a current and a next word, so a word may arrive up to 16 cycles before
@@ -314,7 +315,7 @@ Adaptation
 
 The adaptation unit works in four-cycle frames ``f0`` to ``f3``, where
 ``f0`` is a cycle in which a report can be in the merge register (phase
-``(13+16+D) mod 4``, phase 1 mod 4 for ``D`` = 16). The 64x28 table
+``(13+16+D) mod 4``, phase 1 mod 4 for ``D`` = 12 or 16). The 64x28 table
 (``fakeram7_64x28``) holds for each index ``{mean_q[13:0], var_q[13:0]}``:
 the mean in two's complement and the variance unsigned, both with 6
 fractional bits. A frame updates when the merge register holds a report in
@@ -472,7 +473,8 @@ Latency
 
 Counting each register from the cycle in which the first sample of a segment
 is on the port (cycle 0), the first decision of the segment is on the port
-in cycle 259, and the latency is ``L = 243 + D``, 259 for ``D`` = 16.
+in cycle 255, and the latency is ``L = 243 + D``, 255 for ``D`` = 12 (259 for
+16).
 
 =========================================  ============
 register                                   end of cycle
@@ -487,21 +489,21 @@ select                                     6
 branch metrics, two stages                 8
 add-compare-select, symbol 0               9
 add-compare-select, symbol 239             248
-exchange, symbol 254 (``238+D``)           264
-best-state select and decision, symbol 239 265
-word 13 packed                             266
-tile output register                       267
-top merge register                         268
-buffer write, word 13                      269
-buffer read, word 13                       270
-gearbox register                           271
-output register, beat 14                   272
-beat 14 on the port                        273
-beat 0 on the port                         259
+exchange, symbol 250 (``238+D``)           260
+best-state select and decision, symbol 239 261
+word 13 packed                             262
+tile output register                       263
+top merge register                         264
+buffer write, word 13                      265
+buffer read, word 13                       266
+gearbox register                           267
+output register, beat 14                   268
+beat 14 on the port                        269
+beat 0 on the port                         255
 =========================================  ============
 
-Beat 14 needs word 13 and is on the port in cycle ``L+14`` = 273, so
-``L`` = 259. The requirement is a constant of at most 280, which leaves 21
+Beat 14 needs word 13 and is on the port in cycle ``L+14`` = 269, so
+``L`` = 255. The requirement is a constant of at most 280, which leaves 25
 cycles for later pipelining.
 
 Floorplan

@@ -1,7 +1,7 @@
 """Cycle-stepped reference model of mlse_top at its ports."""
 
-SURVIVOR_DEPTH = 16
-LATENCY = 259
+SURVIVOR_DEPTH = 12
+LATENCY = 255
 assert LATENCY == 243 + SURVIVOR_DEPTH
 
 SEGMENT_SYMBOLS = 256

@@ -154,7 +154,7 @@ def test_latency():
     block, outputs, _ = model.simulate(rows)
     first_beats = [cycle for cycle, output in enumerate(outputs) if output[1]]
     assert [start for _, start in block.kept_log] == starts
-    assert first_beats == [start + 259 for start in starts]
+    assert first_beats == [start + model.LATENCY for start in starts]
     valid = [cycle for cycle, output in enumerate(outputs) if output[0]]
     assert len(valid) == 16 * len(starts)
     assert valid[-1] - valid[0] + 1 == len(valid)

@@ -2,7 +2,7 @@
 package mlse_pkg;
 
   // survivor depth, 12 to 16; the build uses 16
-  localparam int SURVIVOR_DEPTH = 16;
+  localparam int SURVIVOR_DEPTH = 12;
 
   // first decision on the port, counted from the first sample on the port
   localparam int LATENCY = 243 + SURVIVOR_DEPTH;

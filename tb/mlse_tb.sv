@@ -20,7 +20,7 @@ module mlse_tb;
   localparam logic [1:0] KindReply = 2'd2;
   localparam logic [1:0] KindError = 2'd3;
 
-  localparam int Latency = 259;
+  localparam int Latency = 255;
   localparam int LatencyLimit = 280;
   localparam real ResetNs = 80.0;
   localparam real RingHalfNs = 10.0;
