@@ -1,0 +1,70 @@
+# mlse_top on ASAP7
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_COMMON := $(PROJECT_ROOT)/flow/common
+FLOW_TOP := $(PROJECT_ROOT)/flow/top
+
+export DESIGN_NAME = mlse_top
+export DESIGN_NICKNAME = mlse_top
+export PLATFORM = asap7
+export WORK_HOME = $(PROJECT_ROOT)/build/flow/top
+export NUM_CORES = 8
+
+# Sources and constraints
+include $(FLOW_TOP)/sources.mk
+export VERILOG_FILES = $(TOP_RTL_FILES) $(FLOW_COMMON)/icg_lvt.v
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(TOP_SDC_FILE)
+export MLSE_SDC_FILE = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 1054
+
+# Macros
+# The tile is a black box by its Liberty view. The SRAMs have a single
+# typical view, which serves both corners.
+SRAM_NAMES = fakeram_256x64 fakeram7_256x32 fakeram7_64x28
+SRAM_LEFS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+SRAM_LIBS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export ADDITIONAL_LEFS = $(SRAM_LEFS) $(TOP_TILE_VIEWS)/mlse_tile.lef
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(TOP_TILE_VIEWS)/mlse_tile_slow.lib
+
+# Libraries and corners, as the tile
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TOP_TILE_VIEWS)/mlse_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TOP_TILE_VIEWS)/mlse_tile_fast.lib
+
+# The platform assigns DONT_USE_CELLS with '=', so the list is fixed here by
+# override. DFFHQx4 has no scan twin and would otherwise take every flop.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t*
+
+# Synthesis
+export DFF_LIB_FILE = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_REPEATABLE_BUILD = 1
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_TOP)/outline.tcl
+export FOOTPRINT_TCL = $(FLOW_TOP)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_TOP)/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_TOP)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_TOP)/blockages.tcl
+export PDN_TCL = $(FLOW_TOP)/pdn.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_TOP)/post_global_place.tcl
+
+# Clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0

@@ -1,0 +1,6 @@
+# Scan flop swap
+# Both stages of the two handshake synchronizers stay plain flops, so that no
+# chain passes through a crossing. The reset synchronizers have an
+# asynchronous reset and no scan twin, so the swap leaves them alone.
+source [file join [file dirname [info script]] .. common scan.tcl]
+swap_scan_flops -enable scan_en -exclude {*/acknowledge_sync/* */request_sync/*}
