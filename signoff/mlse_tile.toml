@@ -14,10 +14,11 @@ sdc = ["constraints/mlse_tile.sdc"]
 name = "shift"
 sdc = ["constraints/mlse_tile.sdc"]
 
-# tile boundary budget: 300 ps inside the tile, the rest of the period outside
+# Tile boundary: 300 ps inside the tile, the rest of the period outside. Shift
+# keeps the same budget, since the top drives the same wires at 10 ns.
 [[timing.port]]
-name = ["feed_*", "tbl_*", "dec_*", "rst_n"]
-modes = ["func"]
+name = ["feed_*", "tbl_*", "dec_*", "rst_n", "scan_in*", "scan_out*"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.754]
 output_ns = [0.0, 0.754]
 
