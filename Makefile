@@ -1,11 +1,13 @@
 # Biskra-MLSE build: model cases, benches, flow stages and sign-off
 SHELL := /bin/bash
+export FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 SIGNOFF ?= signoff
 JOBS ?= 8
+TOP_SYNTH_V = build/flow/top/results/asap7/mlse_top/base/1_2_yosys.v
 
-.PHONY: all cases model-test bench bench-tile early-tile early-top check-floorplan \
-        check-floorplan-selftest ci signoff clean
+.PHONY: all cases model-test bench bench-tile mutants early-tile early-top ci-function ci-tile \
+        ci-top ci signoff test clean
 
 all: bench tile-place top-place
 
@@ -41,8 +43,36 @@ signoff: tile-final top-final
 ci:
 	.ci/run
 
+# CI: function checks of both levels beside the tile's flow through global
+# placement, then the early constraint checks and the floorplan checks
+TILE_CI_ODB = build/flow/tile/results/asap7/mlse_tile/ci/3_3_place_gp.odb
+
+ci-function:
+	$(PYTHON) model/test_model.py
+	$(SIGNOFF) run signoff/mlse_top.toml --only lock,design,bench,mutants -j 4 --out build/signoff/mlse_top.ci
+	$(SIGNOFF) run signoff/mlse_tile.toml --only lock,design,bench -j 4 --out build/signoff/mlse_tile.ci
+
+ci-tile:
+	$(MAKE) -f flow/flow.mk ci-tile-place
+	$(SIGNOFF) run signoff/mlse_tile.toml --early $(TILE_CI_ODB) -j 4 --out build/signoff/mlse_tile.ci-early
+	/opt/eda/bin/python3 flow/check_floorplan.py --selftest --level tile --config flow/tile/config.mk \
+	    --results build/flow/tile/results/asap7/mlse_tile/ci --logs build/flow/tile/logs/asap7/mlse_tile/ci \
+	    --odb 3_3_place_gp.odb --scratch build/flow/tile/ci-selftest
+
+# the top is synthesized against views of the CI tile's placement
+TILE_CI_RESULTS = $(CURDIR)/build/flow/tile/results/asap7/mlse_tile/ci
+
+ci-top:
+	$(MAKE) -f flow/top.mk top-synth TILE_VIEW_RESULTS=$(TILE_CI_RESULTS) TILE_VIEW_STAGE=3_3_place_gp
+	$(SIGNOFF) run signoff/mlse_top.toml --early build/flow/top/results/asap7/mlse_top/base/1_2_yosys.v \
+	    -j 4 --out build/signoff/mlse_top.ci-early
+
+test:
+	$(MAKE) -j 2 ci-function ci-tile
+	$(MAKE) ci-top
+
 clean:
 	rm -rf build/flow build/signoff build/tb
 
 include flow/flow.mk
--include flow/top.mk
+include flow/top.mk

@@ -68,6 +68,13 @@ set_load 20 [get_ports decision_*]
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
+# The SRAMs have a typical timing view only, so they get 10% each way
+set sram_cells [get_lib_cells -quiet {*/fakeram_256x64 */fakeram7_256x32 */fakeram7_64x28}]
+if {[llength $sram_cells] > 0} {
+  set_timing_derate -early -cell_delay 0.90 $sram_cells
+  set_timing_derate -late -cell_delay 1.10 $sram_cells
+}
+
 # Core interface
 set core_clock [at_mean_arrival clk]
 set_input_delay {*}$core_clock -max 420 $core_inputs
@@ -119,5 +126,7 @@ set_false_path -hold -from [get_ports ring_rst_n]
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
+# ring_clk to clk: the request and its held data, bounded the same way
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# no hold check on the held request data, for the same reason
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

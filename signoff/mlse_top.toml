@@ -32,6 +32,26 @@ lef = "build/flow/tile/results/asap7/mlse_tile/base/mlse_tile.lef"
 gds = "build/flow/tile/results/asap7/mlse_tile/base/6_final.gds"
 lib = { slow = "build/flow/tile/results/asap7/mlse_tile/base/mlse_tile_slow.lib", fast = "build/flow/tile/results/asap7/mlse_tile/base/mlse_tile_fast.lib", typical = "build/flow/tile/results/asap7/mlse_tile/base/mlse_tile_typical.lib" }
 
+# Shift mode keeps the functional port budgets, and the scan ports take the
+# sample and decision budgets in both modes.
+[[timing.port]]
+name = ["sample_*", "scan_in*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.420]
+optional = true
+
+[[timing.port]]
+name = ["decision_*", "scan_out*"]
+modes = ["func", "shift"]
+output_ns = [0.0, 0.530]
+optional = true
+
+[[timing.port]]
+name = ["ring_*"]
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
