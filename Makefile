@@ -76,3 +76,8 @@ clean:
 
 include flow/flow.mk
 include flow/top.mk
+
+# worst add-compare-select path of each engine, from the placed tile
+tile-acs-report: $(TILE_PLACED_ODB)
+	TILE_ODB=$(TILE_PLACED_ODB) openroad -exit -no_init -threads 4 flow/tile/acs_report.tcl \
+	    2>&1 | grep -v '^\[WARNING STA-1212' | tee build/flow/tile/acs_report.log
