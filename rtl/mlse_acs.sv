@@ -1,15 +1,10 @@
-// Four-state add-compare-select, one cycle, 12-bit modulo path metrics.
-//   candidate of state c from p: pm[p] + bm[p][c] (mod 4096)
-//   a < b when bit 11 of a - b is 1; the lowest p wins ties.
-// For speed every state runs its 6 pairwise compares in parallel with the 16
-// candidate sums: a compare of candidates q and p is bit 11 of
-//   pm[q] - pm[p] + bm[q][c] - bm[p][c],
-// summed in two carry-save levels and one carry chain, without waiting for
-// the candidate sums. The clear at symbol 0 is applied at the end of this
-// cycle's logic: with all path metrics 0 a candidate is its branch metric and
-// a compare is that of the branch metrics. The path-metric register is kept in
-// COPIES + 1 identical copies to split the fanout in the loop: copy c mod COPIES
-// feeds the candidates and compares of state c, and copy COPIES is the output.
+// Four-state add-compare-select on 12-bit modulo path metrics, in one cycle.
+// We do not wait for the candidate sums: each of a state's six pairwise
+// compares takes bit 11 of pm[q] - pm[p] + bm[q][c] - bm[p][c] from two
+// carry-save levels and one carry chain, in parallel with the sums. The clear
+// at symbol 0 sits at the end of the logic, and the path-metric register is
+// kept in COPIES + 1 copies (one per state and one for the outputs) to split
+// the loop's fanout.
 module mlse_acs
   import mlse_pkg::*;
 #(

@@ -1,6 +1,4 @@
-// One branch-metric unit, two pipeline stages:
-//   stage 1: d = y - mean, d*d
-//   stage 2: bm = min(1023, (d*d >> shift) + bias)
+// Branch-metric unit, two pipeline stages
 module mlse_branch_metric
   import mlse_pkg::*;
 (

@@ -1,5 +1,4 @@
-// Clock gate wrapper around the ASAP7 integrated clock gate cell.
-// The cell's latch is transparent while clk is low; gated_clk = clk & (enable | test_enable).
+// Clock gate wrapper around the kit's integrated clock gate
 module mlse_clock_gate (
   input  logic clk,
   input  logic enable,

@@ -1,13 +1,8 @@
-// One trellis engine. Cycles relative to the select stage of symbol n (c0),
-// which is S+2+n for a feed_start at the tile edge in cycle S:
-//   c0 select: y from the current word, slicer, 16 entries {p, c, s(n-2)}
-//   c1 branch metric 1: d = y - mean, d*d
-//   c2 branch metric 2: shift, bias, saturate
-//   c3 add-compare-select: path metrics and four decisions
-//   c4 register exchange (survivors after n) and best state
-//   c5 decision of symbol n-D+1
-//   c6 word packing and report capture
-// The word and report outputs are zero unless their valid is high.
+// One trellis engine, decoding one symbol a cycle from the words that the top
+// feeds it. Each symbol passes the select stage, two branch-metric stages, the
+// add-compare-select, the register exchange and the decision, and the payload
+// decisions are packed into words that the engine drives in their write slot.
+// Outputs are zero unless their valid is high, so the tile can OR two engines.
 module mlse_engine
   import mlse_pkg::*;
 #(
@@ -94,10 +89,9 @@ module mlse_engine
   logic [5:0]                        rep_index_q;
   logic [SAMPLE_BITS-1:0]            rep_sample_q;
 
-  // ------------------------------------------------------------------
   // word registers: word 0 straight into the current word, the others
   // through the next word, which moves up after sample 15 of a word
-  // ------------------------------------------------------------------
+
   always_ff @(posedge clk) begin
     if (start) begin
       cur_word_q <= feed_data;
@@ -118,9 +112,8 @@ module mlse_engine
     end
   end
 
-  // ------------------------------------------------------------------
   // select stage (c0)
-  // ------------------------------------------------------------------
+
   assign sample = cur_word_q[sym_q[3:0]];
   assign sel_sample = sample;
   assign tbl_sel = slice_use_q;
@@ -168,9 +161,8 @@ module mlse_engine
     end
   end
 
-  // ------------------------------------------------------------------
   // branch metrics (c1, c2)
-  // ------------------------------------------------------------------
+
   for (genvar p = 0; p < 4; p++) begin : g_bm_p
     for (genvar c = 0; c < 4; c++) begin : g_bm_c
       mlse_branch_metric u_bm (
@@ -182,9 +174,8 @@ module mlse_engine
     end
   end
 
-  // ------------------------------------------------------------------
   // add-compare-select (c3)
-  // ------------------------------------------------------------------
+
   mlse_acs u_acs (
     .clk   (clk),
     .clear (first3_q),
@@ -193,9 +184,8 @@ module mlse_engine
     .dec   (acs_dec)
   );
 
-  // ------------------------------------------------------------------
   // register exchange and best state (c4)
-  // ------------------------------------------------------------------
+
   for (genvar c = 0; c < 4; c++) begin : g_surv
     logic [DEPTH-2:0][1:0] pred;
     always_comb begin
@@ -226,9 +216,8 @@ module mlse_engine
     best_q <= {best_sel[2] | best_sel[3], best_sel[1] | best_sel[3]};
   end
 
-  // ------------------------------------------------------------------
   // decision of symbol n-D+1 (c5): oldest entry of the best survivor
-  // ------------------------------------------------------------------
+
   assign best_surv = surv_q[best_q];
 
   always_ff @(posedge clk) begin
@@ -244,9 +233,8 @@ module mlse_engine
     end
   end
 
-  // ------------------------------------------------------------------
   // word packing (c6): symbol 16+16w+i in bits [2i+1:2i] of word w
-  // ------------------------------------------------------------------
+
   assign payload = ~pc_q[8] && (pc_q[7:5] != 3'b111);
   assign word_index = pc_q[7:4];
   assign word_last = payload && (pc_q[3:0] == 4'hf);
@@ -303,9 +291,8 @@ module mlse_engine
   assign word = word_q & {32{drive}};
   assign word_valid = drive;
 
-  // ------------------------------------------------------------------
   // reports: {decision(m-1), decision(m), s(m-2)} and y(m)
-  // ------------------------------------------------------------------
+
   always_ff @(posedge clk) begin
     if (mark) begin
       hold_y_q <= sample;

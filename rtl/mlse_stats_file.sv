@@ -1,7 +1,6 @@
-// Statistics file: 64 entries {mean[7:0], shift[2:0], bias[6:0]} in flip-flops,
-// indexed {p, c, s}. Each entry sits behind its own clock gate, opened by its
-// decoded write or by the reset. Two read ports give the 16 entries {p, c, s}
-// for all p and c, one port per engine, s chosen by the engine.
+// Statistics file of 64 entries in flip-flops, each behind its own clock gate
+// that its decoded write or the reset opens, with one 64-to-16 read select for
+// each engine.
 module mlse_stats_file
   import mlse_pkg::*;
 (

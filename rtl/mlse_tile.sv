@@ -1,8 +1,7 @@
-// Biskra-MLSE tile: two trellis engines, a slicer lane per engine and the
-// 64-entry statistics file. Every input is registered at the tile edge (the
-// registered rst_n is the tile's synchronous reset) and every output comes
-// from the output register, which takes the OR of the two engines' outputs.
-// scan_in/scan_out are stitched later in the flow; test_mode opens the clock gates.
+// Biskra-MLSE tile: two trellis engines with a slicer lane each and the
+// 64-entry statistics file between them. Every input, rst_n too, is
+// registered at the tile edge, and the output register takes the OR of the two
+// engines' outputs. The scan chains are stitched in the flow.
 module mlse_tile
   import mlse_pkg::*;
 #(
