@@ -341,11 +341,17 @@ def run_extremes():
 
 def run_start_state():
     channel = Channel(808, sigmas=(16.0, 14.0, 14.0, 16.0))
-    traffic = 2000
-    segments = 80
+    traffic = 2600
+    noisy = 80
+    segments = noisy + 32
+    level_start = [32] * 2 + [31] * 12
+    tie = level_start + [32] * 242
+    lead = level_start + [32] * 100 + [31] * 30 + [32] * 112
     stimulus = Stimulus(traffic + 16 * segments + 300)
     for slot in range(segments):
-        if slot % 4 == 3 and slot >= 16:
+        if slot >= noisy:
+            samples = tie if slot < noisy + 16 else lead
+        elif slot % 4 == 3 and slot >= 16:
             samples = [0] * model.SEGMENT_SYMBOLS
         else:
             samples = channel.segment()
@@ -354,10 +360,20 @@ def run_start_state():
     # With every sample in context 0, these entries keep the survivors of states 1 and 2
     # apart for the whole zero segment, so its decisions follow the path metrics and
     # contexts at symbol 0. A cleared start gives state 2 (the zero-variance entry wins).
+    # The last 32 segments, one per engine in each half, hold samples of 31 and 32, which
+    # are in context 3 from symbol 2 on. The two entries with the far mean make a step
+    # between states 2 and 3 cost 402 against 18 for staying, so the two states keep
+    # survivors of their own (all 2 and all 3) to the end of the segment. State 3 leaves
+    # symbol 1 ahead by 48, and each sample of 31 gives state 2 back 4, so the metrics of
+    # 2 and 3 tie from symbol 13 on in the first half. In the second half, 30 more samples
+    # of 31 put state 2 ahead by 120 from symbol 143 on, still below states 0 and 1. Either
+    # way every payload decision is 2 and rests on the compare of states 2 and 3 alone.
     entries = [
         (model.table_index(1, 1, 0), 0, 1024),
         (model.table_index(2, 2, 0), 0, 1024),
         (model.table_index(3, 2, 0), 0, 0),
+        (model.table_index(2, 3, 3), -48 * 64, 1024),
+        (model.table_index(3, 2, 3), -48 * 64, 1024),
     ]
     requests = []
     for index, mean_q, var_q in entries:

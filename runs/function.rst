@@ -39,3 +39,28 @@ with three survivors:
 * ``rtl/mlse_engine.sv``: ``word_last`` inverted in the keep of word 0.
 
 Each needs a better test; the design is not changed for them.
+
+mutants-d12
+===========
+
+Two survivors got tests in existing runs. The ``ring`` run now sends a request
+in the first ring cycle after ``rst_n`` falls (2.5 ns and 18 ns after the edge)
+and expects the error reply exactly three ring cycles after the request
+entered, which the lost reset delays by one. The ``start_state`` case gained
+32 segments in which states 2 and 3 keep survivors of their own (all 2s and
+all 3s) while their path metrics tie or state 2 leads, so a best-state select
+that prefers state 3 sends wrong words. Each test was seen to fail with its
+mutant applied by hand.
+
+======================  ==============  ==============
+bar                     mutants-d16     mutants-d12
+======================  ==============  ==============
+all modules (26 of 30)  28 of 30        30 of 30
+control (14 of 20)      19 of 20        19 of 20
+time                    694 s           632 s
+======================  ==============  ==============
+
+The remaining survivor (``word_last`` inverted in the keep of word 0) is
+listed in ``tb/README.rst``: the two versions differ only if the engine's keep
+changes in the last cycle of word 0, 48 cycles after the start, while the top
+sends the keep at 14 cycles and the interface allows at most 37.

@@ -1256,6 +1256,41 @@ module mlse_tb;
              burst, ring.latency_min, ring.latency_max);
   endtask
 
+  // A request that the node addresses in the first ring edge after rst_n falls meets a core
+  // in reset, because the ring side's view of the core reset asserts at once. It is refused
+  // without a handshake, so its error reply leaves in the first free cycle, three ring cycles
+  // after the request entered. The fall is placed early and late in the ring cycle before
+  // that edge.
+  task automatic check_request_at_core_reset();
+    real fall_after_edge[2] = '{0.5, 16.0};
+    logic [45:0] reply;
+    longint sent;
+    longint at;
+    real fall;
+    bit got;
+
+    foreach (fall_after_edge[i]) begin
+      ring.expect_quiet("before a request at the core reset");
+      ring.put(1'b1, {4'd0, KindRead, AddrId, 32'd0}, sent);
+      ring.put(1'b0, '0, at);
+      #(fall_after_edge[i]);
+      rst_n = 1'b0;
+      fall = $realtime;
+
+      ring.wait_packet(sent + 10, got);
+      if (!got) fail("no reply to a request addressed right after the fall of rst_n");
+      ring.pop(reply, at);
+      if (reply != {4'd0, KindError, AddrId, 32'd0} || at != sent + 3)
+        fail($sformatf("request addressed just after rst_n fell: %s in ring cycle %0d, expected an error reply in cycle %0d",
+                       ring.show(reply), at, sent + 3));
+
+      if ($realtime < fall + ResetNs) #(fall + ResetNs - $realtime);
+      rst_n = 1'b1;
+      wait_ring_usable();
+      wait_load_done();
+    end
+  endtask
+
   // Requests that reach the core right after a core reset wait for the table load.
   task automatic check_access_after_core_reset();
     logic [31:0] index;
@@ -1518,6 +1553,7 @@ module mlse_tb;
   localparam int StepReplyWaits = 6;
   localparam int StepAfterCoreReset = 7;
   localparam int StepScramble = 8;
+  localparam int StepRequestAtReset = 9;
 
   function automatic void plan(string run, ref step_t steps[$]);
     steps.delete();
@@ -1550,6 +1586,7 @@ module mlse_tb;
         steps.push_back('{StepHops, "", 0, SideNone});
         steps.push_back('{StepSecondRequest, "", 0, SideNone});
         steps.push_back('{StepReplyWaits, "", 0, SideNone});
+        steps.push_back('{StepRequestAtReset, "", 0, SideNone});
         steps.push_back('{StepAfterCoreReset, "", 0, SideNone});
         steps.push_back('{StepCase, "table", 0, SideTable});
       end
@@ -1583,6 +1620,7 @@ module mlse_tb;
         StepHops: check_hops();
         StepSecondRequest: check_second_request();
         StepReplyWaits: check_reply_waits();
+        StepRequestAtReset: check_request_at_core_reset();
         StepAfterCoreReset: check_access_after_core_reset();
         StepScramble: scramble_and_reset();
         default: fail($sformatf("unknown run %s", steps[i].name));
