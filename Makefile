@@ -59,13 +59,19 @@ ci-tile:
 	    --results build/flow/tile/results/asap7/mlse_tile/ci --logs build/flow/tile/logs/asap7/mlse_tile/ci \
 	    --odb 3_3_place_gp.odb --scratch build/flow/tile/ci-selftest
 
-# the top is synthesized against views of the CI tile's placement
+# the top is synthesized and floorplanned against views of the CI tile's placement
 TILE_CI_RESULTS = $(CURDIR)/build/flow/tile/results/asap7/mlse_tile/ci
+TOP_CI_CHECK = /opt/eda/bin/python3 flow/check_floorplan.py --level top --config flow/top/config.mk \
+    --results build/flow/top/results/asap7/mlse_top/base --logs build/flow/top/logs/asap7/mlse_top/base \
+    --odb 2_floorplan.odb
 
 ci-top:
 	$(MAKE) -f flow/top.mk top-synth TILE_VIEW_RESULTS=$(TILE_CI_RESULTS) TILE_VIEW_STAGE=3_3_place_gp
 	$(SIGNOFF) run signoff/mlse_top.toml --early build/flow/top/results/asap7/mlse_top/base/1_2_yosys.v \
 	    -j 4 --out build/signoff/mlse_top.ci-early
+	$(MAKE) -f flow/top.mk top-floorplan TILE_VIEW_RESULTS=$(TILE_CI_RESULTS) TILE_VIEW_STAGE=3_3_place_gp
+	$(TOP_CI_CHECK) --scratch build/flow/top/selftest/check
+	$(TOP_CI_CHECK) --selftest --scratch build/flow/top/selftest/floorplan
 
 test:
 	$(MAKE) -j 2 ci-function ci-tile
