@@ -7,8 +7,8 @@ reviewers who had no part in it and were given only the requirements and the
 plan. Each finding below is a concrete case that breaks the plan as it was
 drafted, with the fix now in the specification and the test or run that
 covers it. Findings R1 to R10 come from the first review, C1 to C5 from a
-second reading of the plan. Bench runs are those of the testbench
-(``tb/README.rst``).
+second reading of the plan. Bench runs are those of the Biskra-MLSE top testbench,
+section Runs.
 
 .. list-table::
    :header-rows: 1

@@ -4,7 +4,7 @@ Biskra-MLSE interface
 
 This is what is seen at the ports and registers of ``mlse_top`` and
 ``mlse_tile``. Cycle names (``T(k)``, ``S(k)``, phase, slot) are those of the
-design plan (``doc/plan.rst``), section Data flow.
+Biskra-MLSE design plan, section Data flow.
 
 Top ports
 =========

@@ -13,8 +13,8 @@ The block is one top level, ``mlse_top``, that holds eight copies of one
 hardened tile, ``mlse_tile``, seven SRAM macros and the shared control logic.
 It is built in ASAP7 with OpenROAD-flow-scripts and our own Tcl hooks. This
 document is the specification. Port and register behaviour is given in the
-interface specification (``doc/interface.rst``), and the review of this plan
-in the design review record (``doc/design_review.rst``).
+Biskra-MLSE interface, and the review of this plan in the Design review
+record.
 
 .. contents::
    :local:

@@ -61,6 +61,6 @@ time                    694 s           632 s
 ======================  ==============  ==============
 
 The remaining survivor (``word_last`` inverted in the keep of word 0) is
-listed in ``tb/README.rst``: the two versions differ only if the engine's keep
+listed in the Biskra-MLSE top testbench, section Known survivors: the two versions differ only if the engine's keep
 changes in the last cycle of word 0, 48 cycles after the start, while the top
 sends the keep at 14 cycles and the interface allows at most 37.

@@ -17,6 +17,6 @@ tile-p3     tile      12     placed           +34.1     0.0       +5.1        no
 top-p1      top       16     placed           -64.1     -436.7    -380        0         529.2 x 230.04 um
 ==========  ========  =====  ===============  ========  ========  ==========  ========  ===========================
 
-Records: ``tile_placement.rst`` (tile-p1 to tile-p3 and tile-c1),
-``top_placement.rst`` (top-p1), ``size.rst`` (the cell counts and the choice
-of the survivor depth) and ``function.rst`` (bench and mutants).
+Records: Tile placement (tile-p1 to tile-p3 and tile-c1), Top placement
+(top-p1), Cell counts and the survivor depth, and Testbench and mutants
+(bench-d16, bench-d12, mutants-d16, mutants-d12).

@@ -7,7 +7,7 @@ written from the placed tile (``flow/top/tile_views.tcl``, one session per
 corner), timed by ``flow/top/place_timing.tcl`` at SS with placement
 parasitics and ideal clocks. The tile views came from the depth-16 tile.
 
-The tile is 101.52 um square rather than 74 um (see ``size.rst``), so the
+The tile is 101.52 um square rather than 74 um (see the record Cell counts and the survivor depth), so the
 outline is 529.2 x 230.04 um (2.3:1) instead of 440 x 176 um. The tiles stand
 in columns at x = 57.024, 168.480, 279.936 and 391.392 um, the bottom row at
 y = 8.64 um in R0 and the top row at y = 119.88 um in MX, with channels of
