@@ -83,7 +83,11 @@ clean:
 include flow/flow.mk
 include flow/top.mk
 
-# worst add-compare-select path of each engine, from the placed tile
-tile-acs-report: $(TILE_PLACED_ODB)
-	TILE_ODB=$(TILE_PLACED_ODB) openroad -exit -no_init -threads 4 flow/tile/acs_report.tcl \
+# worst add-compare-select path of each engine, from the routed tile and its
+# extracted parasitics
+TILE_FINAL_RESULTS = build/flow/tile/results/asap7/mlse_tile/base
+
+tile-acs-report: $(TILE_FINAL_RESULTS)/6_final.gds
+	TILE_ODB=$(TILE_FINAL_RESULTS)/6_final.odb TILE_SPEF=$(TILE_FINAL_RESULTS)/6_final.spef CLOCK_TREE_BUILT=1 \
+	    openroad -exit -no_init -threads 4 flow/tile/acs_report.tcl \
 	    2>&1 | grep -v '^\[WARNING STA-1212' | tee build/flow/tile/acs_report.log

@@ -21,6 +21,12 @@ TILE_PLACED_ODB := $(TILE_RESULTS)/3_place.odb
 TILE_ORFS = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory \
     -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG)
 
+# The stages from the clock tree on read a configuration of their own, which
+# adds to the first, so that their settings don't restart synthesis.
+TILE_ROUTE_CONFIG := $(FLOW_DIR)/tile/config_route.mk
+TILE_ORFS_LATE = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory \
+    -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_ROUTE_CONFIG)
+
 # Stage inputs
 TILE_COMMON_INPUTS = $(TILE_CONFIG) $(FLOW_DIR)/tile/sources.mk $(TILE_SDC_FILE)
 TILE_SYNTH_INPUTS = $(TILE_COMMON_INPUTS) $(TILE_RTL_FILES) $(FLOW_DIR)/common/icg_lvt.v
@@ -29,9 +35,10 @@ TILE_FLOORPLAN_INPUTS = $(TILE_COMMON_INPUTS) $(FLOW_DIR)/tile/die_size.tcl \
     $(FLOW_DIR)/tile/pdn.tcl $(FLOW_DIR)/common/scan.tcl
 TILE_PLACE_INPUTS = $(TILE_COMMON_INPUTS) $(FLOW_DIR)/tile/post_global_place.tcl \
     $(FLOW_DIR)/common/scan.tcl $(FLOW_DIR)/tile/post_detail_place.tcl
-TILE_CTS_INPUTS = $(TILE_COMMON_INPUTS) $(FLOW_DIR)/common/post_cts.tcl
-TILE_ROUTE_INPUTS = $(TILE_COMMON_INPUTS)
-TILE_FINAL_INPUTS = $(TILE_COMMON_INPUTS)
+TILE_LATE_INPUTS = $(TILE_COMMON_INPUTS) $(TILE_ROUTE_CONFIG) $(FLOW_DIR)/common/set_rc.tcl
+TILE_CTS_INPUTS = $(TILE_LATE_INPUTS) $(FLOW_DIR)/common/post_cts.tcl
+TILE_ROUTE_INPUTS = $(TILE_LATE_INPUTS)
+TILE_FINAL_INPUTS = $(TILE_LATE_INPUTS)
 TILE_PICTURE_INPUTS = $(FLOW_DIR)/common/picture.sh $(FLOW_DIR)/common/picture.py \
     $(FLOW_DIR)/common/write_def.tcl
 
@@ -74,13 +81,13 @@ $(TILE_RESULTS)/3_place.odb: $(TILE_STAMPS)/place.sha256 $(TILE_RESULTS)/2_floor
 	$(TILE_ORFS) do-place
 
 $(TILE_RESULTS)/4_cts.odb: $(TILE_STAMPS)/cts.sha256 $(TILE_RESULTS)/3_place.odb
-	$(TILE_ORFS) do-cts
+	$(TILE_ORFS_LATE) do-cts
 
 $(TILE_RESULTS)/5_route.odb: $(TILE_STAMPS)/route.sha256 $(TILE_RESULTS)/4_cts.odb
-	$(TILE_ORFS) do-route
+	$(TILE_ORFS_LATE) do-route
 
 $(TILE_RESULTS)/6_final.gds: $(TILE_STAMPS)/final.sha256 $(TILE_RESULTS)/5_route.odb
-	$(TILE_ORFS) do-finish do-gds
+	$(TILE_ORFS_LATE) do-finish do-gds
 
 $(PROJECT_ROOT)/runs/pictures/mlse_tile_placed.png: $(TILE_STAMPS)/picture.sha256 $(TILE_RESULTS)/3_place.odb
 	bash $(FLOW_DIR)/common/picture.sh $(TILE_RESULTS)/3_place.odb $(TILE_WORK)/picture $@
