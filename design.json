@@ -69,7 +69,9 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=both_resets",
-      "+test=ring"
+      "+test=ring",
+      "+test=test_mode",
+      "+test=test_mode_core_reset"
     ],
     "timescale": "1ns/1ps"
   },

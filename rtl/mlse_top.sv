@@ -26,6 +26,7 @@ module mlse_top
   localparam logic [THRESH_BITS-1:0] THRESHOLDS_RESET = {7'd32, 7'd0, 7'h60};
 
   logic                         core_rst_n;
+  logic                         core_rst_synced;
   logic                         tile_rst_n;
   logic [THRESH_BITS-1:0]       tile_thresholds;
 
@@ -79,8 +80,13 @@ module mlse_top
   mlse_reset_sync u_core_reset (
     .clk           (clk),
     .async_reset_n (rst_n),
-    .reset_n       (core_rst_n)
+    .reset_n       (core_rst_synced)
   );
+
+  // In test mode the core reset comes straight from its pin, as the ring's
+  // resets do, so the tester controls it and the synchronizer stages drop out
+  // of the capture logic.
+  assign core_rst_n = test_mode ? rst_n : core_rst_synced;
 
   always_ff @(posedge clk) begin
     tile_rst_n <= core_rst_n;

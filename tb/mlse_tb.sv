@@ -50,6 +50,7 @@ module mlse_tb;
   logic [45:0] ring_in_data;
   logic ring_out_valid;
   logic [45:0] ring_out_data;
+  logic test_mode = 1'b0;
   logic [19:0] scan_out;
 
   mlse_top dut (
@@ -68,7 +69,7 @@ module mlse_tb;
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_in        (20'd0),
     .scan_out       (scan_out)
   );
@@ -1492,6 +1493,123 @@ module mlse_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // test mode, with the resets straight from their pins
+
+  // ring_rst_n falls just after a ring edge and rises 83 ns later, in the ring cycle of the
+  // fourth put. The packet of that put reaches the node at the first edge after the rise,
+  // where the node's synchronizer would still hold it in reset.
+  task automatic ring_pulse_with_packet(input logic [45:0] packet, output longint sent);
+    ring.expect_quiet("before a ring reset in test mode");
+    ring.align();
+    ring_rst_n = 1'b0;
+    fork
+      begin
+        @(posedge ring_clk);
+        #(InputHold);
+        ring_quiet = 1'b1;
+      end
+    join_none
+    ring.idle(3);
+    ring.put(1'b1, packet, sent);
+    #(3.0);
+    ring_quiet = 1'b0;
+    ring_rst_n = 1'b1;
+    ring_release_cycle = ring.cycle;
+  endtask
+
+  task automatic check_test_mode_ring();
+    logic [45:0] packet;
+    logic [45:0] reply;
+    logic [45:0] single[$];
+    longint single_sent[$];
+    longint sent;
+    longint at;
+    bit got;
+
+    // passing packet in the cycle of the ring reset's rise
+    packet = {4'd3, KindWrite, AddrThresholds, 32'h0012_3456};
+    ring_pulse_with_packet(packet, sent);
+    ring.put(1'b0, '0, at);
+    single.push_back(packet);
+    single_sent.push_back(sent);
+    check_passing(single, single_sent);
+    ring.idle(20);
+    ring.expect_quiet("after a packet passed in the ring reset's last cycle");
+    ring.read_check(AddrThresholds, ThresholdsReset, "THRESHOLDS after a passing write");
+
+    // request in the cycle of the ring reset's rise
+    packet = {4'd0, KindRead, AddrId, 32'd0};
+    ring_pulse_with_packet(packet, sent);
+    ring.put(1'b0, '0, at);
+    ring.wait_packet(sent + ring.timeout_cycles, got);
+    if (!got) fail("test mode: request in the ring cycle in which ring_rst_n rose got no reply");
+    ring.pop(reply, at);
+    if (reply != {4'd0, KindReply, AddrId, IdValue})
+      fail($sformatf("test mode: request in the ring reset's last cycle got %s",
+                     ring.show(reply)));
+
+    // The request reaches the node while rst_n is low and is acted on at the first ring edge
+    // after the rise. Through the synchronizer it would meet a core in reset and be refused.
+    ring.write(AddrThresholds, 32'h0022_0163);
+    ring.expect_quiet("before a core reset in test mode");
+    ring.align();
+    rst_n = 1'b0;
+    ring.idle(3);
+    ring.put(1'b1, {4'd0, KindRead, AddrThresholds, 32'd0}, sent);
+    ring.put(1'b0, '0, at);
+    #(5.0);
+    rst_n = 1'b1;
+    ring.wait_packet(sent + ring.timeout_cycles, got);
+    if (!got) fail("test mode: request at the rise of rst_n got no reply");
+    ring.pop(reply, at);
+    if (reply != {4'd0, KindReply, AddrThresholds, ThresholdsReset})
+      fail($sformatf("test mode: request acted on in the first ring edge after rst_n rose got %s",
+                     ring.show(reply)));
+    wait_load_done();
+    ring.read_check(AddrStatus, 32'h0000_0002, "STATUS after the core reset in test mode",
+                    32'h1F);
+  endtask
+
+  // With the core reset straight from rst_n, the first edge after the rise samples the ports
+  // out of reset, so a sop in the clk cycle of the rise arms the grid and one a cycle earlier
+  // meets the reset.
+  task automatic check_test_mode_core_reset();
+    logic [31:0] status;
+    real offset;
+    int edges;
+    for (int lead = 1; lead >= 0; lead--) begin
+      align_for_pulse(offset);
+      edges = int'($floor((offset + ResetNs) / period_ns));
+      fork
+        begin
+          #(offset);
+          rst_n = 1'b0;
+          #(ResetNs);
+          rst_n = 1'b1;
+        end
+        begin
+          repeat (edges - lead) @(posedge clk);
+          #(InputHold);
+          sample_valid = 1'b1;
+          sample_sop = 1'b1;
+          @(posedge clk);
+          #(InputHold);
+          sample_valid = 1'b0;
+          sample_sop = 1'b0;
+        end
+      join
+      wait_ring_usable();
+      ring.read(AddrStatus, status);
+      $display("INFO test mode: sop %0d clk cycles before the one in which rst_n rose, STATUS %08h",
+               lead, status);
+      if (status[2] != (lead == 0))
+        fail($sformatf("test mode: STATUS %08h after a sop %0d clk cycles before the rise of rst_n, armed should read %0d",
+                       status, lead, lead == 0));
+      wait_load_done();
+    end
+  endtask
+
+  // ------------------------------------------------------------------
   // figures of the workload
 
   task automatic report_figures();
@@ -1554,6 +1672,9 @@ module mlse_tb;
   localparam int StepAfterCoreReset = 7;
   localparam int StepScramble = 8;
   localparam int StepRequestAtReset = 9;
+  localparam int StepTestMode = 10;
+  localparam int StepTestModeRing = 11;
+  localparam int StepTestModeCore = 12;
 
   function automatic void plan(string run, ref step_t steps[$]);
     steps.delete();
@@ -1590,6 +1711,16 @@ module mlse_tb;
         steps.push_back('{StepAfterCoreReset, "", 0, SideNone});
         steps.push_back('{StepCase, "table", 0, SideTable});
       end
+      "test_mode": begin
+        steps.push_back('{StepTestMode, "", 0, SideNone});
+        steps.push_back('{StepReset, "", 0, SideNone});
+        steps.push_back('{StepTestModeRing, "", 0, SideNone});
+      end
+      "test_mode_core_reset": begin
+        steps.push_back('{StepTestMode, "", 0, SideNone});
+        steps.push_back('{StepReset, "", 0, SideNone});
+        steps.push_back('{StepTestModeCore, "", 0, SideNone});
+      end
       "extremes": steps.push_back('{StepCase, "extremes", 0, SideNone});
       "start_state": steps.push_back('{StepCase, "start_state", 0, SideNone});
       default: steps.push_back('{-1, run, 0, SideNone});
@@ -1623,6 +1754,9 @@ module mlse_tb;
         StepRequestAtReset: check_request_at_core_reset();
         StepAfterCoreReset: check_access_after_core_reset();
         StepScramble: scramble_and_reset();
+        StepTestMode: test_mode = 1'b1;
+        StepTestModeRing: check_test_mode_ring();
+        StepTestModeCore: check_test_mode_core_reset();
         default: fail($sformatf("unknown run %s", steps[i].name));
       endcase
     end
