@@ -92,6 +92,13 @@ $(TILE_RESULTS)/6_final.gds: $(TILE_STAMPS)/final.sha256 $(TILE_RESULTS)/5_route
 $(PROJECT_ROOT)/runs/pictures/mlse_tile_placed.png: $(TILE_STAMPS)/picture.sha256 $(TILE_RESULTS)/3_place.odb
 	bash $(FLOW_DIR)/common/picture.sh $(TILE_RESULTS)/3_place.odb $(TILE_WORK)/picture $@
 
+# Routed layout picture from the GDS
+.PHONY: tile-picture-routed
+tile-picture-routed: $(TILE_RESULTS)/6_final.gds
+	mkdir -p $(PROJECT_ROOT)/runs/pictures
+	$(PYTHON_EXE) $(FLOW_DIR)/common/gds_picture.py --gds $< --top-layer M6 \
+	    --out $(PROJECT_ROOT)/runs/pictures/mlse_tile_routed.png
+
 # Placed-stage timing report at the slow corner
 .PHONY: tile-place-timing
 tile-place-timing: $(TILE_RESULTS)/3_place.odb
