@@ -49,7 +49,11 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=settings",
+      "+test=extremes",
+      "+test=start_state",
+      "+test=core_reset"
     ],
     "instance": "dut.u_tile_0",
     "timescale": "1ns/1ps"

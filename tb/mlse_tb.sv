@@ -38,8 +38,8 @@ module mlse_tb;
 
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
   logic [111:0] sample_data = '0;
   logic sample_valid = 1'b0;
   logic sample_sop = 1'b0;
@@ -85,6 +85,15 @@ module mlse_tb;
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.054;
     forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Both resets fall 100 ps in, ahead of the first clock edge. A reset that is
+  // low from time 0 has no falling edge, so a synchronizer whose flops start at
+  // 1 would stay released until the first clock edge.
+  initial begin
+    #0.1;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
   end
 
   initial begin
