@@ -388,6 +388,85 @@ def run_start_state():
     return stimulus, requests, None
 
 
+TIE_MARKER = 63
+
+
+def tie_pattern(previous, current):
+    """Samples and decoded symbols of one tie, the tied symbol being the second to last."""
+    levels = model.NOMINAL_MEANS
+    if previous < 3:
+        return [levels[previous] + 16, levels[current]], [previous, current]
+    return [TIE_MARKER, 32, levels[current]], [3, 3, current]
+
+
+def payload_decisions(outputs, first_beat):
+    decisions = []
+    for beat in range(model.BEATS):
+        _, _, data = outputs[first_beat + beat]
+        decisions += [(data >> (2 * i)) & 3 for i in range(model.DECISIONS_PER_BEAT)]
+    return decisions
+
+
+def run_ties():
+    generator = random.Random(909)
+    levels = model.NOMINAL_MEANS
+
+    # Shift 0 and bias 0 in context 0, and in context 3 after a marker, where state 2
+    # pays 1 more than state 3.
+    preload = [(model.table_index(previous, current, 0), levels[current], 1)
+               for previous in range(4) for current in range(4)]
+    preload += [(model.table_index(previous, current, 3),
+                 levels[current] + (1 if previous == 2 else 0), 1)
+                for previous in (2, 3) for current in range(4)]
+    requests = [write(200, model.ADDRESS_THRESHOLDS,
+                      thresholds_word(TIE_MARKER, TIE_MARKER, TIE_MARKER))]
+    requests += table_preload(0, preload)
+
+    # traffic after the last write, also with the latest ring timing
+    traffic = 200 + LATE_DELAY + LATE_GAP * len(requests) + 200
+    segments = 32
+    stimulus = Stimulus(traffic + 16 * segments + 300)
+    requests += [
+        read(traffic + 16 * segments + 300, model.ADDRESS_DROP_COUNT),
+        read(0, model.ADDRESS_THRESHOLDS),
+        read(0, model.ADDRESS_STATUS),
+    ]
+
+    # Every tie is decided by one LSB, so one LSB more in bm[p][c] moves the tied symbol.
+    # Segment k runs on engine k mod 16, so every engine meets each tie twice.
+    intended = []
+    for slot in range(segments):
+        order = [(previous, current) for previous in range(4) for current in range(4)]
+        generator.shuffle(order)
+        samples = []
+        symbols = []
+
+        def filler(count):
+            for _ in range(count):
+                symbol = generator.getrandbits(2)
+                symbols.append(symbol)
+                samples.append(levels[symbol])
+
+        filler(18)
+        for previous, current in order:
+            pattern_samples, pattern_symbols = tie_pattern(previous, current)
+            samples += pattern_samples
+            symbols += pattern_symbols
+            filler(2)
+        filler(model.SEGMENT_SYMBOLS - len(samples))
+        stimulus.segment(traffic + 16 * slot, samples)
+        intended.append(symbols)
+
+    # decoded payload against the symbols sent
+    _, outputs, _ = run_model(stimulus, requests, [], True)
+    for slot, symbols in enumerate(intended):
+        decided = payload_decisions(outputs, traffic + 16 * slot + model.LATENCY)
+        first = model.PAYLOAD_FIRST
+        if decided != symbols[first:first + model.PAYLOAD_SYMBOLS]:
+            raise SystemExit("ties: segment %d does not decode to its symbols" % slot)
+    return stimulus, requests, None
+
+
 RUNS = {
     "workload": run_workload,
     "settings": run_settings,
@@ -397,6 +476,7 @@ RUNS = {
     "table": run_table,
     "extremes": run_extremes,
     "start_state": run_start_state,
+    "ties": run_ties,
 }
 READBACK_ENTRIES = 6
 

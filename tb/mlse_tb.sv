@@ -1731,7 +1731,10 @@ module mlse_tb;
         steps.push_back('{StepTestModeCore, "", 0, SideNone});
       end
       "extremes": steps.push_back('{StepCase, "extremes", 0, SideNone});
-      "start_state": steps.push_back('{StepCase, "start_state", 0, SideNone});
+      "start_state": begin
+        steps.push_back('{StepCase, "start_state", 0, SideNone});
+        steps.push_back('{StepCase, "ties", 0, SideNone});
+      end
       default: steps.push_back('{-1, run, 0, SideNone});
     endcase
   endfunction
