@@ -49,8 +49,8 @@ TILE_CI_ODB = build/flow/tile/results/asap7/mlse_tile/ci/3_3_place_gp.odb
 
 ci-function:
 	$(PYTHON) model/test_model.py
-	$(SIGNOFF) run signoff/mlse_top.toml --only lock,design,bench,mutants -j 4 --out build/signoff/mlse_top.ci
-	$(SIGNOFF) run signoff/mlse_tile.toml --only lock,design,bench -j 4 --out build/signoff/mlse_tile.ci
+	$(SIGNOFF) run signoff/mlse_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/mlse_top.ci
+	$(SIGNOFF) run signoff/mlse_tile.toml --only lock,design,bench,coverage -j 4 --out build/signoff/mlse_tile.ci
 
 ci-tile:
 	$(MAKE) -f flow/flow.mk ci-tile-place
@@ -82,6 +82,7 @@ clean:
 
 include flow/flow.mk
 include flow/top.mk
+include measure/measure.mk
 
 # worst add-compare-select path of each engine, from the routed tile and its
 # extracted parasitics

@@ -1,0 +1,127 @@
+# Measurements across the levels, beside sign-off
+#
+#   make flat-timing clock-tree vt-share floorplan-metrics
+#   make measure-selftest
+#   make vt-share MEASURE_STAGE=placed
+
+SHELL := /bin/bash
+MEASURE_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+MEASURE_ROOT := $(abspath $(MEASURE_DIR)/..)
+MEASURE_PYTHON ?= /opt/eda/bin/python3
+MEASURE_JOBS ?= 3
+MEASURE_STAGE ?= routed
+MEASURE_WORK ?= $(MEASURE_ROOT)/build/measure/$(MEASURE_STAGE)
+MEASURE_SELFTEST ?= $(MEASURE_ROOT)/build/measure/selftest-$(MEASURE_STAGE)
+
+# Inputs: the flow's databases, and at the routed stage the sign-off run's netlists and SPEF
+MEASURE_TILE_RESULTS ?= $(MEASURE_ROOT)/build/flow/tile/results/asap7/mlse_tile/base
+MEASURE_TOP_RESULTS ?= $(MEASURE_ROOT)/build/flow/top/results/asap7/mlse_top/base
+MEASURE_TILE_SIGNOFF ?= $(MEASURE_ROOT)/build/signoff/mlse_tile
+MEASURE_TOP_SIGNOFF ?= $(MEASURE_ROOT)/build/signoff/mlse_top
+
+ifeq ($(MEASURE_STAGE),placed)
+MEASURE_TILE_ODB ?= $(MEASURE_TILE_RESULTS)/3_place.odb
+MEASURE_TOP_ODB ?= $(MEASURE_TOP_RESULTS)/3_place.odb
+MEASURE_TILE_VIEWS ?= $(MEASURE_ROOT)/build/flow/top/tile_views/3_place
+else
+MEASURE_TILE_ODB ?= $(MEASURE_TILE_RESULTS)/6_final.odb
+MEASURE_TOP_ODB ?= $(MEASURE_TOP_RESULTS)/6_final.odb
+MEASURE_TILE_VIEWS ?= $(MEASURE_ROOT)/build/flow/top/tile_views/6_final
+endif
+MEASURE_TILE_LIBS ?= SS=$(MEASURE_TILE_VIEWS)/mlse_tile_slow.lib FF=$(MEASURE_TILE_VIEWS)/mlse_tile_fast.lib
+MEASURE_TILE_NETLIST ?= $(MEASURE_TILE_SIGNOFF)/layout/final.v
+MEASURE_TOP_NETLIST ?= $(MEASURE_TOP_SIGNOFF)/layout/final.v
+MEASURE_TILE_SPEFS ?= SS=$(MEASURE_TILE_SIGNOFF)/parasitics/SS.spef FF=$(MEASURE_TILE_SIGNOFF)/parasitics/FF.spef
+MEASURE_TOP_SPEFS ?= SS=$(MEASURE_TOP_SIGNOFF)/parasitics/SS.spef FF=$(MEASURE_TOP_SIGNOFF)/parasitics/FF.spef
+
+MEASURE_DESIGN = --stage $(MEASURE_STAGE) --jobs $(MEASURE_JOBS) \
+    --tile-odb $(MEASURE_TILE_ODB) --top-odb $(MEASURE_TOP_ODB) --tile-lib $(MEASURE_TILE_LIBS) \
+    --tile-netlist $(MEASURE_TILE_NETLIST) --top-netlist $(MEASURE_TOP_NETLIST) \
+    --tile-spef $(MEASURE_TILE_SPEFS) --top-spef $(MEASURE_TOP_SPEFS)
+MEASURE_RUN = mkdir -p $(MEASURE_WORK) && cd $(MEASURE_ROOT) && $(MEASURE_PYTHON) -B $(MEASURE_DIR)
+MEASURE_CASE = cd $(MEASURE_ROOT) && $(MEASURE_PYTHON) -B $(MEASURE_DIR)/selftest.py
+MEASURE_COPY = openroad -exit -no_init -threads 1 $(MEASURE_DIR)/bad_copies.tcl
+
+.PHONY: measure flat-timing clock-tree vt-share floorplan-metrics measure-selftest flat-timing-selftest \
+    clock-tree-selftest vt-share-selftest floorplan-metrics-selftest
+
+measure: flat-timing clock-tree vt-share floorplan-metrics
+
+flat-timing:
+	$(MEASURE_RUN)/flat_timing.py --work $(MEASURE_WORK) $(MEASURE_DESIGN) \
+	    --tile-report $(MEASURE_TILE_SIGNOFF)/report.json --top-report $(MEASURE_TOP_SIGNOFF)/report.json \
+	    2>&1 | tee $(MEASURE_WORK)-flat-timing.log; exit $${PIPESTATUS[0]}
+
+clock-tree:
+	$(MEASURE_RUN)/clock_tree.py --work $(MEASURE_WORK) $(MEASURE_DESIGN) \
+	    2>&1 | tee $(MEASURE_WORK)-clock-tree.log; exit $${PIPESTATUS[0]}
+
+vt-share:
+	$(MEASURE_RUN)/vt_share.py --work $(MEASURE_WORK) --tile-odb $(MEASURE_TILE_ODB) --top-odb $(MEASURE_TOP_ODB) \
+	    2>&1 | tee $(MEASURE_WORK)-vt-share.log; exit $${PIPESTATUS[0]}
+
+floorplan-metrics:
+	$(MEASURE_RUN)/floorplan_metrics.py --work $(MEASURE_WORK) --stage $(MEASURE_STAGE) \
+	    --tile-odb $(MEASURE_TILE_ODB) --top-odb $(MEASURE_TOP_ODB) \
+	    2>&1 | tee $(MEASURE_WORK)-floorplan-metrics.log; exit $${PIPESTATUS[0]}
+
+# Self-tests: each bad input must give FAIL for the reason named
+measure-selftest: flat-timing-selftest clock-tree-selftest vt-share-selftest floorplan-metrics-selftest
+
+# The timing self-tests reuse the sessions of the good run, so run the target itself first.
+flat-timing-selftest:
+	mkdir -p $(MEASURE_SELFTEST)
+	$(MEASURE_CASE) --case "a tile SPEF that is not there" --expect "input missing: /nonexistent/SS.spef" -- \
+	    $(MEASURE_PYTHON) -B $(MEASURE_DIR)/flat_timing.py --work $(MEASURE_SELFTEST)/flat $(MEASURE_DESIGN) \
+	    --stage routed --tile-spef SS=/nonexistent/SS.spef FF=/nonexistent/FF.spef
+	$(MEASURE_CASE) --case "setup limit raised to +2000 ps" --expect "FAIL flat setup slack" -- \
+	    $(MEASURE_PYTHON) -B $(MEASURE_DIR)/flat_timing.py --work $(MEASURE_WORK) $(MEASURE_DESIGN) \
+	    --setup-margin-ps 2000
+	rm -rf $(MEASURE_SELFTEST)/garbled && cp -a $(MEASURE_WORK) $(MEASURE_SELFTEST)/garbled
+	for records in $(MEASURE_SELFTEST)/garbled/sessions/flat_func_SS_*.records; do \
+	    sed -i '0,/^path/s//pathway/' $$records; done
+	$(MEASURE_CASE) --case "a flat session's record garbled" --expect "is not understood" -- \
+	    $(MEASURE_PYTHON) -B $(MEASURE_DIR)/flat_timing.py --work $(MEASURE_SELFTEST)/garbled $(MEASURE_DESIGN)
+
+clock-tree-selftest:
+	mkdir -p $(MEASURE_SELFTEST)
+	$(MEASURE_CASE) --case "a top SPEF that is not there" --expect "input missing: /nonexistent/FF.spef" -- \
+	    $(MEASURE_PYTHON) -B $(MEASURE_DIR)/clock_tree.py --work $(MEASURE_SELFTEST)/clock $(MEASURE_DESIGN) \
+	    --stage routed --top-spef SS=/nonexistent/SS.spef FF=/nonexistent/FF.spef
+	$(MEASURE_CASE) --case "cross-level limit lowered to 1 ps" --expect "FAIL clock variation across the levels" -- \
+	    $(MEASURE_PYTHON) -B $(MEASURE_DIR)/clock_tree.py --work $(MEASURE_WORK) $(MEASURE_DESIGN) --cross-limit-ps 1
+	rm -rf $(MEASURE_SELFTEST)/truncated && cp -a $(MEASURE_WORK) $(MEASURE_SELFTEST)/truncated
+	for records in $(MEASURE_SELFTEST)/truncated/sessions/tile_func_FF_propagated.records; do \
+	    sed -i '/^end$$/d' $$records; done
+	$(MEASURE_CASE) --case "a tile session stopped before its end" --expect "has no end record" -- \
+	    $(MEASURE_PYTHON) -B $(MEASURE_DIR)/clock_tree.py --work $(MEASURE_SELFTEST)/truncated $(MEASURE_DESIGN)
+
+vt-share-selftest:
+	mkdir -p $(MEASURE_SELFTEST)
+	MEASURE_ODB=$(MEASURE_TILE_ODB) MEASURE_EDIT=slvt MEASURE_OUT=$(MEASURE_SELFTEST)/tile_slvt.odb \
+	    $(MEASURE_COPY) > $(MEASURE_SELFTEST)/tile_slvt.log 2>&1 || { tail -5 $(MEASURE_SELFTEST)/tile_slvt.log; exit 1; }
+	$(MEASURE_CASE) --case "tile copy with LVT cells swapped to SLVT up to 30%" --expect "FAIL tile: SLVT" -- \
+	    $(MEASURE_PYTHON) -B $(MEASURE_DIR)/vt_share.py --work $(MEASURE_SELFTEST) \
+	    --tile-odb $(MEASURE_SELFTEST)/tile_slvt.odb --top-odb $(MEASURE_TOP_ODB)
+	$(MEASURE_CASE) --case "limit lowered to 10%" --expect "FAIL top's own cells: SLVT" -- \
+	    $(MEASURE_PYTHON) -B $(MEASURE_DIR)/vt_share.py --work $(MEASURE_SELFTEST) \
+	    --tile-odb $(MEASURE_TILE_ODB) --top-odb $(MEASURE_TOP_ODB) --limit-pct 10
+	$(MEASURE_CASE) --case "top database that is not there" --expect "database /nonexistent.odb is missing" -- \
+	    $(MEASURE_PYTHON) -B $(MEASURE_DIR)/vt_share.py --work $(MEASURE_SELFTEST) \
+	    --tile-odb $(MEASURE_TILE_ODB) --top-odb /nonexistent.odb
+
+floorplan-metrics-selftest:
+	mkdir -p $(MEASURE_SELFTEST)
+	MEASURE_ODB=$(MEASURE_TOP_ODB) MEASURE_EDIT=wide_channel MEASURE_OUT=$(MEASURE_SELFTEST)/top_wide.odb \
+	    $(MEASURE_COPY) > $(MEASURE_SELFTEST)/top_wide.log 2>&1 || { tail -5 $(MEASURE_SELFTEST)/top_wide.log; exit 1; }
+	$(MEASURE_CASE) --case "top row raised to a 12 um row channel" --expect "FAIL rows: u_tile_0 / u_tile_4" -- \
+	    $(MEASURE_PYTHON) -B $(MEASURE_DIR)/floorplan_metrics.py --work $(MEASURE_SELFTEST) --stage $(MEASURE_STAGE) \
+	    --tile-odb $(MEASURE_TILE_ODB) --top-odb $(MEASURE_SELFTEST)/top_wide.odb
+	MEASURE_ODB=$(MEASURE_TOP_ODB) MEASURE_EDIT=wire_over_tile MEASURE_OUT=$(MEASURE_SELFTEST)/top_wire.odb \
+	    $(MEASURE_COPY) > $(MEASURE_SELFTEST)/top_wire.log 2>&1 || { tail -5 $(MEASURE_SELFTEST)/top_wire.log; exit 1; }
+	$(MEASURE_CASE) --case "an M4 wire across u_tile_1" --expect "over a tile" -- \
+	    $(MEASURE_PYTHON) -B $(MEASURE_DIR)/floorplan_metrics.py --work $(MEASURE_SELFTEST) --stage routed \
+	    --tile-odb $(MEASURE_TILE_ODB) --top-odb $(MEASURE_SELFTEST)/top_wire.odb
+	$(MEASURE_CASE) --case "channel limit lowered to 5 um" --expect "FAIL row 0: u_tile_0 | u_tile_1" -- \
+	    $(MEASURE_PYTHON) -B $(MEASURE_DIR)/floorplan_metrics.py --work $(MEASURE_SELFTEST) --stage $(MEASURE_STAGE) \
+	    --tile-odb $(MEASURE_TILE_ODB) --top-odb $(MEASURE_TOP_ODB) --channel-max-um 5
