@@ -83,6 +83,7 @@ clean:
 include flow/flow.mk
 include flow/top.mk
 include measure/measure.mk
+include checks/checks.mk
 
 # worst add-compare-select path of each engine, from the routed tile and its
 # extracted parasitics

@@ -1,0 +1,145 @@
+#!/usr/bin/env python3
+"""Functional Verilog of the ASAP7 standard cells, generated from the kit's Liberty.
+
+Yosys reads every Liberty file of the chosen threshold flavours and writes
+the cells as plain gates and flops. Two things are changed on the way out:
+an edge-triggered flop whose clock rises to X keeps its value only when D
+already equals it and goes to X otherwise, and the ICG cells, whose Liberty
+function yosys cannot read, are written from our own latch model.
+"""
+
+import argparse
+import glob
+import gzip
+import os
+import re
+import subprocess
+import sys
+
+FLAVOURS = {"L": "LVT", "SL": "SLVT", "R": "RVT"}
+GROUPS = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
+
+ICG_TEMPLATE = """module {name}(CLK, ENA, SE, GCLK);
+  input CLK;
+  input ENA;
+  input SE;
+  output GCLK;
+  reg enable_latch;
+  // An unknown clock leaves the latch unknown unless its input matches.
+  always @(CLK or ENA or SE)
+    if (CLK === 1'b0)
+      enable_latch = ENA | SE;
+    else if (CLK !== 1'b1 && enable_latch !== (ENA | SE))
+      enable_latch = 1'bx;
+  assign GCLK = CLK & enable_latch;
+endmodule
+"""
+
+FLOP_UPDATE = re.compile(r"always @\(posedge (\w+)\)\n(\s+)(\w+) <= (\w+);")
+MODULE = re.compile(r"(module \w+\(.*?\);\n)(.*?)(endmodule\n)", re.S)
+ASSIGN = re.compile(r"^\s*assign (\w+) = (.*);$", re.M)
+
+
+def liberty_files(lib_dir, flavour, corner):
+    files = []
+    for group in GROUPS:
+        found = sorted(glob.glob(os.path.join(
+            lib_dir, f"asap7sc7p5t_{group}_{FLAVOURS[flavour]}_{corner}_nldm_*.lib*")))
+        if len(found) != 1:
+            sys.exit(f"cell_models: expected one {group} Liberty file for {flavour}, found {found}")
+        files.append(found[0])
+    return files
+
+
+def pessimistic_flops(text):
+    def rewrite(match):
+        clock, indent, state, next_state = match.groups()
+        return (f"always @(posedge {clock})\n{indent}{state} <= "
+                f"({clock} === 1'b1 || {state} === {next_state}) ? {next_state} : 1'bx;")
+    return FLOP_UPDATE.subn(rewrite, text)
+
+
+def flatten_gates(text):
+    """Folds the intermediate wires of each combinational cell into one expression an output.
+
+    The operators stay as yosys wrote them, so X propagates exactly as before,
+    but Icarus has fewer nets to schedule.
+    """
+    def rewrite(match):
+        head, body, end = match.groups()
+        if "always" in body or re.search(r"^\s*reg ", body, re.M):
+            return match.group(0)
+        assigns = dict(ASSIGN.findall(body))
+
+        def expand(expression):
+            return re.sub(r"\b(_\d+_)\b", lambda wire: "(" + expand(assigns[wire.group(1)]) + ")", expression)
+
+        lines = [line for line in body.splitlines()
+                 if line.strip() and not re.match(r"\s*(assign |wire _\d+_;)", line)]
+        for output in re.findall(r"^\s*output (\w+);", body, re.M):
+            if output in assigns:
+                lines.append(f"  assign {output} = {expand(assigns[output])};")
+        return head + "\n".join(lines) + "\n" + end
+    return MODULE.sub(rewrite, text)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--lib-dir", default=os.path.join(
+        os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lib/NLDM"))
+    parser.add_argument("--corner", default="SS")
+    parser.add_argument("--flavours", default="L SL R")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    flavours = args.flavours.split()
+    files = []
+    for flavour in flavours:
+        files += liberty_files(args.lib_dir, flavour, args.corner)
+
+    # Private names and a final rename let two builds write the same file.
+    raw = f"{args.out}.{os.getpid()}.yosys.v"
+    partial = f"{args.out}.{os.getpid()}.tmp"
+    script = "".join(f"read_liberty -ignore_miss_func {path}; " for path in files)
+    script += f"opt_clean; write_verilog -noattr {raw}"
+    result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.exit(f"cell_models: yosys failed\n{result.stdout}{result.stderr}")
+
+    with open(raw) as handle:
+        text = handle.read()
+    text, flops = pessimistic_flops(text)
+    text = flatten_gates(text)
+    if flops == 0:
+        sys.exit("cell_models: no flop update found to rewrite")
+
+    # ICG cells are missing from the yosys output
+    gates = []
+    for path in files:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            gates += re.findall(r"^\s*cell\s*\(\s*(ICG\w+)\s*\)", handle.read(), re.M)
+    if not gates:
+        sys.exit("cell_models: no ICG cell in the Liberty files")
+    for name in gates:
+        if re.search(rf"^module {name}\(", text, re.M):
+            sys.exit(f"cell_models: yosys wrote {name}, which has its own model here")
+
+    with open(partial, "w") as handle:
+        handle.write("// Generated by checks/cell_models.py from the ASAP7 Liberty files below.\n")
+        handle.write("// Do not edit and do not commit.\n")
+        for path in files:
+            handle.write(f"//   {path}\n")
+        handle.write(text)
+        for name in gates:
+            handle.write(ICG_TEMPLATE.format(name=name))
+    os.remove(raw)
+    os.replace(partial, args.out)
+
+    modules = len(re.findall(r"^module ", text, re.M)) + len(gates)
+    print(f"cell_models: {modules} cells ({flops} flop updates made X-pessimistic, "
+          f"{len(gates)} ICG) from {len(files)} Liberty files into {args.out}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,86 @@
+# Scan shift and four-state reset simulations of the gate-level netlists
+
+CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CHECKS_DIR := $(CHECKS_ROOT)/checks
+CHECKS_WORK := $(CHECKS_ROOT)/build/checks
+CHECKS_PYTHON ?= python3
+CHECKS_JOBS ?= 3
+CHECKS_TIMEOUT ?= 3600
+
+# Netlists come from the routed databases unless given, for example
+# TILE_ODB=build/flow/tile/results/asap7/mlse_tile/base/3_place.odb
+TILE_ODB ?= $(CHECKS_ROOT)/build/flow/tile/results/asap7/mlse_tile/base/6_final.odb
+TOP_ODB ?= $(CHECKS_ROOT)/build/flow/top/results/asap7/mlse_top/base/6_final.odb
+
+CELL_MODELS := $(CHECKS_WORK)/cells/asap7_cells.v
+SRAM_MODELS := $(wildcard $(CHECKS_ROOT)/tb/models/*.sv)
+
+# The databases are never prerequisites, so that no flow stage is started
+# from here. A missing one fails the recipe.
+# $(1) database, $(2) netlist
+checks_netlist = { test -f $(1) || { echo "$@: FAIL, no database $(1)"; exit 1; }; } && \
+    rm -f $(2) && mkdir -p $(dir $(2)) && \
+    { NETLIST_ODB=$(1) NETLIST_V=$(2) timeout 900 openroad -exit -no_init -threads 1 \
+    $(CHECKS_DIR)/write_netlist.tcl > $(2).log 2>&1 && test -s $(2) || \
+    { echo "$@: FAIL, no netlist from $(1), see $(2).log"; exit 1; }; }
+
+.PHONY: scan-shift-tile scan-shift-tile-selftest scan-shift-top scan-shift-top-selftest \
+        four-state four-state-rtl four-state-gates four-state-selftest checks-clean
+
+$(CELL_MODELS): $(CHECKS_DIR)/cell_models.py
+	@mkdir -p $(@D)
+	$(CHECKS_PYTHON) $< --out $@ || { echo "$@: FAIL, cell models not written"; exit 1; }
+
+# Scan shift
+scan-shift-tile: $(CELL_MODELS)
+	@$(call checks_netlist,$(TILE_ODB),$(CHECKS_WORK)/$@/mlse_tile.v)
+	$(CHECKS_PYTHON) $(CHECKS_DIR)/scan_shift.py --top mlse_tile --chains 2 --cells $(CELL_MODELS) \
+	    --netlist $(CHECKS_WORK)/$@/mlse_tile.v --work $(CHECKS_WORK)/$@/run --timeout $(CHECKS_TIMEOUT)
+
+scan-shift-tile-selftest: $(CELL_MODELS)
+	@$(call checks_netlist,$(TILE_ODB),$(CHECKS_WORK)/$@/mlse_tile.v)
+	$(CHECKS_PYTHON) $(CHECKS_DIR)/scan_selftest.py --top mlse_tile --chains 2 --mutate 0 1 \
+	    --cells $(CELL_MODELS) --netlist $(CHECKS_WORK)/$@/mlse_tile.v \
+	    --work $(CHECKS_WORK)/$@ --jobs $(CHECKS_JOBS) --timeout $(CHECKS_TIMEOUT)
+
+scan-shift-top: $(CELL_MODELS)
+	@$(call checks_netlist,$(TOP_ODB),$(CHECKS_WORK)/$@/mlse_top.v)
+	@$(call checks_netlist,$(TILE_ODB),$(CHECKS_WORK)/$@/mlse_tile.v)
+	$(CHECKS_PYTHON) $(CHECKS_DIR)/scan_shift.py --top mlse_top --chains 20 --cells $(CELL_MODELS) \
+	    --models $(SRAM_MODELS) --netlist $(CHECKS_WORK)/$@/mlse_top.v --netlist $(CHECKS_WORK)/$@/mlse_tile.v \
+	    --work $(CHECKS_WORK)/$@/run --timeout $(CHECKS_TIMEOUT)
+
+# The top's mutants sit on chains 16 and 17, whose flops are the top's own.
+scan-shift-top-selftest: $(CELL_MODELS)
+	@$(call checks_netlist,$(TOP_ODB),$(CHECKS_WORK)/$@/mlse_top.v)
+	@$(call checks_netlist,$(TILE_ODB),$(CHECKS_WORK)/$@/mlse_tile.v)
+	$(CHECKS_PYTHON) $(CHECKS_DIR)/scan_selftest.py --top mlse_top --chains 20 --mutate 16 17 \
+	    --cells $(CELL_MODELS) --models $(SRAM_MODELS) \
+	    --netlist $(CHECKS_WORK)/$@/mlse_top.v --netlist $(CHECKS_WORK)/$@/mlse_tile.v \
+	    --work $(CHECKS_WORK)/$@ --jobs $(CHECKS_JOBS) --timeout $(CHECKS_TIMEOUT)
+
+# Four-state reset
+four-state: four-state-rtl four-state-gates
+
+four-state-rtl: $(CELL_MODELS)
+	$(CHECKS_PYTHON) $(CHECKS_DIR)/four_state.py --level rtl --cells $(CELL_MODELS) --models $(SRAM_MODELS) \
+	    --work $(CHECKS_WORK)/$@ --timeout $(CHECKS_TIMEOUT)
+
+four-state-gates: $(CELL_MODELS)
+	@$(call checks_netlist,$(TOP_ODB),$(CHECKS_WORK)/$@/mlse_top.v)
+	@$(call checks_netlist,$(TILE_ODB),$(CHECKS_WORK)/$@/mlse_tile.v)
+	$(CHECKS_PYTHON) $(CHECKS_DIR)/four_state.py --level gates --cells $(CELL_MODELS) --models $(SRAM_MODELS) \
+	    --netlist $(CHECKS_WORK)/$@/mlse_top.v --netlist $(CHECKS_WORK)/$@/mlse_tile.v \
+	    --work $(CHECKS_WORK)/$@/run --timeout $(CHECKS_TIMEOUT)
+
+four-state-selftest: $(CELL_MODELS)
+	$(CHECKS_PYTHON) $(CHECKS_DIR)/four_state.py --level rtl --selftest --cells $(CELL_MODELS) \
+	    --models $(SRAM_MODELS) --work $(CHECKS_WORK)/$@/rtl --jobs $(CHECKS_JOBS) --timeout $(CHECKS_TIMEOUT)
+	@$(call checks_netlist,$(TOP_ODB),$(CHECKS_WORK)/$@/mlse_top.v)
+	@$(call checks_netlist,$(TILE_ODB),$(CHECKS_WORK)/$@/mlse_tile.v)
+	$(CHECKS_PYTHON) $(CHECKS_DIR)/four_state.py --level gates --selftest --cells $(CELL_MODELS) \
+	    --models $(SRAM_MODELS) --netlist $(CHECKS_WORK)/$@/mlse_top.v --netlist $(CHECKS_WORK)/$@/mlse_tile.v \
+	    --work $(CHECKS_WORK)/$@/gates --jobs $(CHECKS_JOBS) --timeout $(CHECKS_TIMEOUT)
+
+checks-clean:
+	rm -rf $(CHECKS_WORK)
