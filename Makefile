@@ -36,9 +36,18 @@ early-top: top-synth
 	$(SIGNOFF) run signoff/mlse_top.toml --early $(TOP_SYNTH_V) --out build/signoff/mlse_top.early
 
 # whole sign-off of both levels, tile first
+# The project's own checks run beside the command: flat timing, clock trees,
+# SLVT share and floorplan across levels, the scan shift and four-state
+# simulations, each with its bad-input selftest. They read the command's
+# netlists and SPEF, so they come after it, and they run even where a level
+# fails, so that every result is printed. The target fails if anything did.
 signoff: tile-final top-final
-	$(SIGNOFF) run signoff/mlse_tile.toml -j $(JOBS)
-	$(SIGNOFF) run signoff/mlse_top.toml -j $(JOBS)
+	status=0; \
+	$(SIGNOFF) run signoff/mlse_tile.toml -j $(JOBS) || status=1; \
+	$(SIGNOFF) run signoff/mlse_top.toml -j $(JOBS) || status=1; \
+	$(MAKE) -k measure measure-selftest scan-shift-tile scan-shift-top four-state \
+	    scan-shift-tile-selftest four-state-selftest || status=1; \
+	exit $$status
 
 ci:
 	.ci/run
@@ -81,6 +90,8 @@ clean:
 	rm -rf build/flow build/signoff build/tb
 
 include flow/flow.mk
+# The top is built against views of the routed tile unless a target says otherwise
+TILE_VIEW_STAGE ?= 6_final
 include flow/top.mk
 include measure/measure.mk
 include checks/checks.mk

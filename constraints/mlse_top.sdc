@@ -108,9 +108,16 @@ set_input_delay {*}$ring_clock -max 8000 [get_ports ring_rst_n]
 set_input_delay {*}$ring_clock -min 0 [get_ports ring_rst_n]
 
 # rst_n is asserted asynchronously and released through the core's two-flop
-# synchronizer, so only the wire from the port to that synchronizer is bounded
-# (one clk period) and it has no hold check.
-set_max_delay 1054 -ignore_clock_latency -from [get_ports rst_n]
+# synchronizer, so in functional mode only the wire from the port to that
+# synchronizer is bounded (one clk period) and it has no hold check. With
+# test_mode high the synchronizer is bypassed and rst_n resets every core
+# register straight from the pin, between patterns, so shift mode and the
+# flow bound it by the 10 ns shift period instead.
+set reset_bound 1054
+if {$mode ne "func"} {
+    set reset_bound 10000
+}
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # ring_rst_n works the same way in the ring domain. Its bound adds 2000 ps of

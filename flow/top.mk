@@ -1,14 +1,25 @@
 # Top build stages
 #
-#   make -f flow/top.mk top-place top-place-timing top-picture
+#   make -f flow/top.mk top-final                          with views of the placed tile
+#   make -f flow/top.mk top-final TILE_VIEW_STAGE=6_final  with views of the routed tile
 #
-# Each stage restarts from the previous stage's saved database and reruns when
-# its scripts, the RTL, the SDC or the tile views are newer than its result.
+# Each stage restarts from the previous stage's saved database. A stage is
+# redone when the content of its inputs changes: every stage keeps a SHA-256
+# stamp of its inputs (and of the stage before it) under build/flow/top/stamps,
+# which is rewritten only when the hash differs, so new file dates alone rerun
+# nothing. The tile's views are stamped the same way, in their own folder.
 
 TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 TOP_PROJECT_ROOT := $(abspath $(TOP_FLOW_DIR)/..)
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= /opt/eda/bin/python3
+
+# Tile views come from this stage of the tile's own run.
+TILE_VIEW_STAGE ?= 3_place
+TILE_VIEW_RESULTS ?= $(TOP_PROJECT_ROOT)/build/flow/tile/results/asap7/mlse_tile/base
+TILE_VIEW_SDC ?= $(TOP_PROJECT_ROOT)/constraints/mlse_tile.sdc
+TILE_VIEW_ODB = $(TILE_VIEW_RESULTS)/$(TILE_VIEW_STAGE).odb
+TILE_VIEW_GDS = $(wildcard $(TILE_VIEW_RESULTS)/$(TILE_VIEW_STAGE).gds)
 
 include $(TOP_FLOW_DIR)/top/sources.mk
 
@@ -16,26 +27,64 @@ TOP_CONFIG := $(TOP_FLOW_DIR)/top/config.mk
 TOP_WORK := $(TOP_PROJECT_ROOT)/build/flow/top
 TOP_RESULTS := $(TOP_WORK)/results/asap7/mlse_top/base
 TOP_LOGS := $(TOP_WORK)/logs/asap7/mlse_top/base
+TOP_STAMPS := $(TOP_WORK)/stamps
+
+# The thread count is fixed, so that runs repeat exactly.
+TOP_THREADS := 6
 TOP_ORFS = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory \
-    -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG)
-TOP_OPENROAD = openroad -exit -no_init -threads 8
+    -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
+    TILE_VIEW_STAGE=$(TILE_VIEW_STAGE) TOP_TILE_GDS=$(TILE_VIEW_GDS)
+TOP_OPENROAD = openroad -exit -no_init -threads $(TOP_THREADS)
 
-# Tile views come from this stage of the tile's own run.
-TILE_VIEW_STAGE ?= 3_place
-TILE_VIEW_RESULTS ?= $(TOP_PROJECT_ROOT)/build/flow/tile/results/asap7/mlse_tile/base
-TILE_VIEW_SDC ?= $(TOP_PROJECT_ROOT)/constraints/mlse_tile.sdc
+TOP_VIEW_FILES = $(addprefix $(TOP_TILE_VIEWS)/, mlse_tile.lef \
+    mlse_tile_slow.lib mlse_tile_typical.lib mlse_tile_fast.lib)
+TOP_VIEW_STAMP = $(TOP_TILE_VIEWS)/views.sha256
 
-TOP_COMMON_INPUTS = $(TOP_CONFIG) $(TOP_FLOW_DIR)/top/sources.mk $(TOP_SDC_FILE) \
+# Stage inputs
+# Synthesis sees the tile only as a black box, so it takes the LEF (the pins)
+# and leaves the Liberty views to the floorplan, which is the first stage
+# that times the tile.
+TOP_COMMON_INPUTS = $(TOP_CONFIG) $(TOP_FLOW_DIR)/top/sources.mk $(TOP_SDC_FILE)
+TOP_SYNTH_INPUTS = $(TOP_COMMON_INPUTS) $(TOP_RTL_FILES) $(TOP_FLOW_DIR)/common/icg_lvt.v \
     $(TOP_TILE_VIEWS)/mlse_tile.lef
-TOP_SYNTH_INPUTS = $(TOP_COMMON_INPUTS) $(TOP_RTL_FILES) $(TOP_FLOW_DIR)/common/icg_lvt.v
-TOP_FLOORPLAN_INPUTS = $(addprefix $(TOP_FLOW_DIR)/top/, geometry.tcl outline.tcl pins.tcl \
+TOP_FLOORPLAN_INPUTS = $(TOP_COMMON_INPUTS) $(TOP_VIEW_FILES) $(TOP_FLOW_DIR)/top/set_rc.tcl \
+    $(addprefix $(TOP_FLOW_DIR)/top/, geometry.tcl outline.tcl pins.tcl \
     post_floorplan.tcl macros.tcl blockages.tcl pdn.tcl) $(TOP_FLOW_DIR)/common/scan.tcl
-TOP_PLACE_INPUTS = $(TOP_FLOW_DIR)/top/post_global_place.tcl $(TOP_FLOW_DIR)/common/scan.tcl
+TOP_PLACE_INPUTS = $(TOP_COMMON_INPUTS) $(addprefix $(TOP_FLOW_DIR)/top/, \
+    post_global_place.tcl geometry.tcl) $(TOP_FLOW_DIR)/common/scan.tcl
+TOP_CTS_INPUTS = $(TOP_COMMON_INPUTS) $(addprefix $(TOP_FLOW_DIR)/top/, \
+    config_cts.mk pre_cts.tcl post_cts.tcl clock_sinks.tcl)
+TOP_ROUTE_INPUTS = $(TOP_COMMON_INPUTS)
+TOP_FINAL_INPUTS = $(TOP_COMMON_INPUTS) $(TILE_VIEW_GDS)
+TOP_PICTURE_INPUTS = $(TOP_FLOW_DIR)/common/picture.sh $(TOP_FLOW_DIR)/common/picture.py \
+    $(TOP_FLOW_DIR)/common/write_def.tcl $(TOP_FLOW_DIR)/top/picture_units.json
+
+# Content stamps
+# $(1) stamp file, $(2) its inputs, $(3) the stamp of the stage before it
+define top_content_stamp
+$(1): $(2) $(3) FORCE
+	@mkdir -p $$(@D)
+	@cd $(TOP_PROJECT_ROOT) && sha256sum $$(patsubst $(TOP_PROJECT_ROOT)/%,%,$(2) $(3)) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else \
+	    echo "top $$(notdir $$(basename $$@)): inputs changed"; \
+	    if [ -f $$@ ]; then diff $$@ $$@.new | sed -n 's/^> [0-9a-f]*  /    /p'; fi; \
+	    mv $$@.new $$@; fi
+endef
+
+$(eval $(call top_content_stamp,$(TOP_VIEW_STAMP),$(TILE_VIEW_ODB) $(TILE_VIEW_SDC) $(TOP_FLOW_DIR)/top/tile_views.tcl,))
+$(eval $(call top_content_stamp,$(TOP_STAMPS)/synth.sha256,$(TOP_SYNTH_INPUTS),))
+$(eval $(call top_content_stamp,$(TOP_STAMPS)/floorplan.sha256,$(TOP_FLOORPLAN_INPUTS),$(TOP_STAMPS)/synth.sha256))
+$(eval $(call top_content_stamp,$(TOP_STAMPS)/place.sha256,$(TOP_PLACE_INPUTS),$(TOP_STAMPS)/floorplan.sha256))
+$(eval $(call top_content_stamp,$(TOP_STAMPS)/cts.sha256,$(TOP_CTS_INPUTS),$(TOP_STAMPS)/place.sha256))
+$(eval $(call top_content_stamp,$(TOP_STAMPS)/route.sha256,$(TOP_ROUTE_INPUTS),$(TOP_STAMPS)/cts.sha256))
+$(eval $(call top_content_stamp,$(TOP_STAMPS)/final.sha256,$(TOP_FINAL_INPUTS),$(TOP_STAMPS)/route.sha256))
+$(eval $(call top_content_stamp,$(TOP_STAMPS)/picture.sha256,$(TOP_PICTURE_INPUTS),$(TOP_STAMPS)/final.sha256))
 
 .PHONY: top-tile-views top-synth top-floorplan top-place top-cts top-route top-final \
-    top-place-timing top-picture top-targets
+    top-place-timing top-final-timing top-clock-report top-picture top-picture-routed top-targets FORCE
+FORCE:
 
-top-tile-views: $(TOP_TILE_VIEWS)/mlse_tile.lef
+top-tile-views: $(TOP_VIEW_FILES)
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
@@ -43,35 +92,48 @@ top-cts: $(TOP_RESULTS)/4_cts.odb
 top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.gds
 top-picture: $(TOP_PROJECT_ROOT)/runs/pictures/mlse_top_placed.png
+top-picture-routed: $(TOP_WORK)/picture/mlse_top_routed.png
 
-# Tile abstract and timing views, one session per corner
-$(TOP_TILE_VIEWS)/mlse_tile.lef: $(TILE_VIEW_RESULTS)/$(TILE_VIEW_STAGE).odb $(TILE_VIEW_SDC) \
-    $(TOP_FLOW_DIR)/top/tile_views.tcl
+# Tile views
+# One session a corner, the three at once with two threads each. A database
+# with a tree is timed with propagated clocks, and a routed one is extracted.
+TILE_VIEW_TREE = $(if $(filter 4_% 5_% 6_%,$(TILE_VIEW_STAGE)),1,0)
+TILE_VIEW_ROUTED = $(if $(filter 5_2% 5_3% 5_route 6_%,$(TILE_VIEW_STAGE)),1,0)
+
+$(TOP_VIEW_FILES) &: $(TOP_VIEW_STAMP)
 	mkdir -p $(TOP_TILE_VIEWS)
+	rm -f $(TOP_VIEW_FILES)
 	for corner in slow typical fast; do \
-	    TILE_CORNER=$$corner TILE_VIEWS=$(TOP_TILE_VIEWS) TILE_ODB=$< TILE_SDC=$(TILE_VIEW_SDC) \
-	    $(TOP_OPENROAD) $(TOP_FLOW_DIR)/top/tile_views.tcl > $(TOP_TILE_VIEWS)/$$corner.log 2>&1 \
-	    || { tail -20 $(TOP_TILE_VIEWS)/$$corner.log; exit 1; }; \
-	done
-	touch $@
+	    TILE_CORNER=$$corner TILE_VIEWS=$(TOP_TILE_VIEWS) TILE_ODB=$(TILE_VIEW_ODB) TILE_SDC=$(TILE_VIEW_SDC) \
+	    TILE_TREE=$(TILE_VIEW_TREE) TILE_ROUTED=$(TILE_VIEW_ROUTED) \
+	    openroad -exit -no_init -threads 2 $(TOP_FLOW_DIR)/top/tile_views.tcl > $(TOP_TILE_VIEWS)/$$corner.log 2>&1 & \
+	done; \
+	wait; status=0; \
+	for corner in slow typical fast; do \
+	    grep -q '^tile_views: done' $(TOP_TILE_VIEWS)/$$corner.log || { tail -20 $(TOP_TILE_VIEWS)/$$corner.log; status=1; }; \
+	done; \
+	if [ $$status != 0 ]; then rm -f $(TOP_VIEW_FILES); exit 1; fi
+	ls -l $(TOP_VIEW_FILES)
 
 # Stages
-$(TOP_RESULTS)/1_synth.odb: $(TOP_SYNTH_INPUTS)
+$(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.sha256
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_COMMON_INPUTS) $(TOP_FLOORPLAN_INPUTS)
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sha256 $(TOP_RESULTS)/1_synth.odb
 	$(TOP_ORFS) do-floorplan
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_INPUTS)
+$(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.sha256 $(TOP_RESULTS)/2_floorplan.odb
 	$(TOP_ORFS) do-place
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW_DIR)/common/post_cts.tcl
+$(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha256 $(TOP_RESULTS)/3_place.odb
 	$(TOP_ORFS) do-cts
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
+# Global route stops on any overflow (the flow's default), so detailed routing
+# starts only from an overflow-free guide.
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sha256 $(TOP_RESULTS)/4_cts.odb
 	$(TOP_ORFS) do-route
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
+$(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final.sha256 $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) do-finish do-gds
 
 # Placed timing at the slow corner with the tile's timing view
@@ -79,9 +141,34 @@ top-place-timing: $(TOP_RESULTS)/3_place.odb
 	cd $(TOP_PROJECT_ROOT) && PLACE_ODB=$< TILE_VIEWS=$(TOP_TILE_VIEWS) \
 	    $(TOP_OPENROAD) $(TOP_FLOW_DIR)/top/place_timing.tcl 2>&1 | tee $(TOP_WORK)/place_timing.log
 
+# Routed timing, one session for each mode and corner
+top-final-timing: $(TOP_RESULTS)/6_final.gds
+	for mode in func shift; do for corner in slow fast; do \
+	    cd $(TOP_PROJECT_ROOT) && FINAL_ODB=$(TOP_RESULTS)/6_final.odb FINAL_SPEF=$(TOP_RESULTS)/6_final.spef \
+	    TILE_VIEWS=$(TOP_TILE_VIEWS) SIGNOFF_MODE=$$mode TIMING_CORNER=$$corner \
+	    $(TOP_OPENROAD) $(TOP_FLOW_DIR)/top/final_timing.tcl 2>&1 | grep -v '^\[WARNING STA-1212' \
+	    > $(TOP_WORK)/final_timing_$${mode}_$$corner.log || exit 1; \
+	    grep -A3 '^mode' $(TOP_WORK)/final_timing_$${mode}_$$corner.log; \
+	done; done
+
+# Clock latency at the SRAMs, the tiles and the top's flops, one session a corner
+top-clock-report: $(TOP_RESULTS)/4_cts.odb
+	for corner in slow typical fast; do \
+	    cd $(TOP_PROJECT_ROOT) && CLOCK_ODB=$(if $(CLOCK_ODB),$(CLOCK_ODB),$<) CLOCK_CORNER=$$corner \
+	    TILE_VIEWS=$(TOP_TILE_VIEWS) $(TOP_OPENROAD) $(TOP_FLOW_DIR)/top/clock_report.tcl \
+	    > $(TOP_WORK)/clock_report_$$corner.log 2>&1 || { tail -20 $(TOP_WORK)/clock_report_$$corner.log; exit 1; }; \
+	    grep -A12 '^clock latency' $(TOP_WORK)/clock_report_$$corner.log; \
+	done
+
 $(TOP_PROJECT_ROOT)/runs/pictures/mlse_top_placed.png: $(TOP_RESULTS)/3_place.odb \
     $(TOP_FLOW_DIR)/common/picture.sh
 	bash $(TOP_FLOW_DIR)/common/picture.sh $< $(TOP_WORK)/picture $@
+
+$(TOP_WORK)/picture/mlse_top_routed.png: $(TOP_STAMPS)/picture.sha256 $(TOP_RESULTS)/6_final.gds
+	PICTURE_LEFS="$(TOP_TILE_VIEWS)/mlse_tile.lef $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, \
+	    fakeram_256x64.lef fakeram7_256x32.lef fakeram7_64x28.lef)" \
+	    bash $(TOP_FLOW_DIR)/common/picture.sh $(TOP_RESULTS)/6_final.odb $(TOP_WORK)/picture $@ \
+	    $(TOP_FLOW_DIR)/top/picture_units.json
 
 # Floorplan facts for the floorplan check, from the placed database
 top-targets: $(TOP_RESULTS)/3_place.odb

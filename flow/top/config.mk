@@ -8,7 +8,8 @@ export DESIGN_NAME = mlse_top
 export DESIGN_NICKNAME = mlse_top
 export PLATFORM = asap7
 export WORK_HOME = $(PROJECT_ROOT)/build/flow/top
-export NUM_CORES = 8
+# The thread count is fixed, so that runs repeat exactly.
+export NUM_CORES = 6
 
 # Sources and constraints
 include $(FLOW_TOP)/sources.mk
@@ -33,6 +34,18 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TOP_TILE_VIEWS)/mlse_tile_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TOP_TILE_VIEWS)/mlse_tile_fast.lib
+export LAYER_PARASITICS_FILE = $(FLOW_TOP)/set_rc.tcl
+
+# Layout of the tile
+# Until the tile is routed its views come from an earlier stage, which has no
+# GDS, and the merge then leaves the tile's cell empty.
+TOP_TILE_GDS ?=
+ifneq ($(TOP_TILE_GDS),)
+export ADDITIONAL_GDS = $(TOP_TILE_GDS)
+export GDS_ALLOW_EMPTY = fakeram.*
+else
+export GDS_ALLOW_EMPTY = fakeram.*|mlse_tile
+endif
 
 # The platform assigns DONT_USE_CELLS with '=', so the list is fixed here by
 # override. DFFHQx4 has no scan twin and would otherwise take every flop.
@@ -63,8 +76,6 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_TOP)/post_global_place.tcl
 
-# Clock tree and repair
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+# Clock tree and repair, in a file of its own so that a change there reruns
+# the flow from the clock tree only
+include $(FLOW_TOP)/config_cts.mk

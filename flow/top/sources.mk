@@ -9,5 +9,6 @@ TOP_RTL_FILES = $(addprefix $(TOP_SOURCE_ROOT)/rtl/, \
     mlse_ring_node.sv mlse_ring_registers.sv mlse_ring.sv mlse_top.sv)
 TOP_SDC_FILE = $(TOP_SOURCE_ROOT)/constraints/mlse_top.sdc
 
-# Tile views, written from the tile's placed database
-TOP_TILE_VIEWS = $(TOP_SOURCE_ROOT)/build/flow/top/tile_views
+# Tile views, one folder for each stage of the tile that they are written from
+TILE_VIEW_STAGE ?= 3_place
+TOP_TILE_VIEWS = $(TOP_SOURCE_ROOT)/build/flow/top/tile_views/$(TILE_VIEW_STAGE)
