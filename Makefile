@@ -104,3 +104,8 @@ tile-acs-report: $(TILE_FINAL_RESULTS)/6_final.gds
 	TILE_ODB=$(TILE_FINAL_RESULTS)/6_final.odb TILE_SPEF=$(TILE_FINAL_RESULTS)/6_final.spef CLOCK_TREE_BUILT=1 \
 	    openroad -exit -no_init -threads 4 flow/tile/acs_report.tcl \
 	    2>&1 | grep -v '^\[WARNING STA-1212' | tee build/flow/tile/acs_report.log
+
+# routed layout picture of the top, from its GDS with the tiles merged
+top-picture-routed: build/flow/top/results/asap7/mlse_top/base/6_final.gds
+	/opt/eda/bin/python3 flow/common/gds_picture.py --gds $< --width 1600 \
+	    --out runs/pictures/mlse_top_routed.png

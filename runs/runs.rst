@@ -4,8 +4,9 @@ Run log
 
 One row for each run that decided something. Slacks are at SS (0.63 V,
 100 C) with 5% OCV and 30 ps of setup uncertainty, from placement parasitics
-and ideal clocks unless the stage says otherwise. Nothing has been routed yet,
-so the DRC column is empty.
+and ideal clocks unless the stage says otherwise. From the clock tree on,
+clocks are propagated; routed figures are on extracted parasitics, and
+sign-off runs give setup at SS and hold at FF.
 
 ==========  ========  =====  ===============  ========  ========  ==========  ========  ===========================
 run         level     D      stage reached    WNS ps    TNS ps    hold ps     overflow  area
@@ -15,8 +16,19 @@ tile-p2     tile      16     placed           +15.8     0.0       +5.1        no
 tile-c1     tile      16     clock tree       -62.8     not kept  not kept    not run   5,030 hold buffers
 tile-p3     tile      12     placed           +34.1     0.0       +5.1        not run   101.52 um, 56.9%
 top-p1      top       16     placed           -64.1     -436.7    -380        0         529.2 x 230.04 um
+tile-c2     tile      12     clock tree       +13.1     0.0       +9.9        not run   2,410 hold buffers, 60%
+tile-r1     tile      12     routed, GDS      +14.8     0.0       not read    0         0 DRC, 166 mm of wire
+tile-s1     tile      12     sign-off         +12.5     0.0       +4.6        0         FAIL: gatesim, mutants
+tile-s3     tile      12     sign-off         +12.5     0.0       +4.6        0         SIGNOFF PASS
+top-r1      top       12     routed, GDS      -113.6    -723.7    -27.6       0         scripts not kept
+top-r3      top       12     routed, GDS      -188.1    not read  -54.5       0         529.2 x 230.04 um
+top-s1      top       12     sign-off         -188.1    -1462.0   -34.9       0         FAIL, see the record
 ==========  ========  =====  ===============  ========  ========  ==========  ========  ===========================
 
-Records: Tile placement (tile-p1 to tile-p3 and tile-c1), Top placement
-(top-p1), Cell counts and the survivor depth, and Testbench and mutants
+The top's runs from top-r1 on use the views of tile-r1. top-s1 misses setup
+at 19 of 3,831 endpoints.
+
+Records: Tile placement (tile-p1 to tile-p3 and tile-c1), Tile clock tree
+and routing (tile-c2 to tile-s3), Top placement (top-p1), Top clock tree and
+routing (top-p2 to top-s1), RTL freeze, Cell counts and the survivor depth, and Testbench and mutants
 (bench-d16, bench-d12, mutants-d16, mutants-d12).

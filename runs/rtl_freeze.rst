@@ -1,0 +1,37 @@
+==========
+RTL freeze
+==========
+
+The RTL in ``rtl/`` is frozen at commit ``f193bed`` (Core reset bypass in
+test mode, and two test-mode bench runs), the last commit that changed it.
+From here on, an RTL change needs a reason from a report, a review finding or
+a failing test, named in its commit message, and CI runs the coverage check
+beside the bench and the mutants.
+
+At the freeze:
+
+================================  ==========================================  ===========
+check                             result                                      run
+================================  ==========================================  ===========
+bench, 11 runs                    all BENCH PASS                              top-cov
+coverage, top                     100% of 605 lines, 100% of 229 branches     top-cov
+coverage, tile                    100% of lines and branches                  tile-s3
+mutants, top                      30 of 30, 19 of 20                          top-s1
+mutants, tile                     29 of 30, 19 of 20                          tile-s3
+gate-level simulation             every run, both netlists, four starts       tile-s3, top-s1
+the tile                          SIGNOFF PASS                                tile-s3
+================================  ==========================================  ===========
+
+The changes made in this pass, each with its reason:
+
+* ``mlse_top`` takes the core reset straight from ``rst_n`` while
+  ``test_mode`` is 1. The plan's Modes section bypasses every reset
+  synchronizer in test mode, and the bench run ``test_mode_core_reset``
+  failed without it.
+
+One change is expected after the freeze. The routed top misses setup on the
+paths from the segment grid's slot counter to the feed strobes
+(top-r1: -113.6 ps over 25 endpoints, all ``u_grid -> u_input_buffer``;
+top-s1: -188.1 ps), because the grid decodes a start from the ports one
+cycle early and its counters feed both ends of the die. The start can be
+taken from the port register and the phase loaded with 1 (not tried yet).

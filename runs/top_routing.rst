@@ -1,0 +1,81 @@
+==========================
+Top clock tree and routing
+==========================
+
+The top is built with ``make -f flow/top.mk top-final TILE_VIEW_STAGE=6_final``
+(the root Makefile's default) against the views of the routed tile
+(tile-r1), with the tile's GDS merged into its own. The flow's own account,
+with the trees compared corner by corner, is in the top's flow notes
+(``flow/top/README.rst``). Timing below is from ``top-final-timing``, one
+session per mode and corner on the flow's extraction. All runs use 6 threads.
+
+Placement (top-p2 to top-p6)
+============================
+
+The segment grid's counters are placed at the east end, beside the ring, the
+output buffer and the adaptation, which take most of their outputs, while
+the input buffer and its four SRAMs are at the west end. The start decode
+(``sample_sop`` to ``arm_next`` to the counters) then crosses the die inside
+its 604 ps, and the slot counter's paths to the feed strobes cross it again.
+Holding the grid in a region (top-p3, top-p4) or moving its cells west after
+global placement (top-p5) made it worse (GPL-0305, -727.9 ps, -412.3 ps).
+top-p2 and top-p6 had the same scripts and placed 107 ps apart (-43.2 and
+-149.8 ps, placement parasitics); the cause was not found. The structure is
+set by the RTL, so it is left to the RTL (see What is open).
+
+Clock tree (top-c1)
+===================
+
+Views of the placed tile carry the whole clock net on their clock pin
+(1,714 fF), and a tree built onto them added 1,362 delay buffers. The top's
+tree is therefore built only against views of a tile with its own tree. The
+SRAMs' clock pins are taken off the net before the tree and hung on the
+nearest ungated leaf after it. With BUFx2 alone, hold repair stopped at the
+buffer limit (RSZ-0060 at 3,411 buffers), because the ring clock's 400 ps of
+hold uncertainty asks for that much delay on about 300 ring paths, so the
+HB delay cells are freed for it.
+
+Routing (top-r1 to top-r3)
+==========================
+
+=============================================  ================  ================
+result                                         top-r1            top-r3
+=============================================  ================  ================
+tile clock pins                                moved by a step   builder's own
+                                               of our own        insertion delay
+global route overflow                          0                 0
+detailed route violations (first pass)         0 (3,670)         0 (3,924)
+setup, func, slow                              -113.6 ps         -188.1 ps
+hold, func, fast                               -27.6 ps          -54.5 ps
+setup, shift, slow                             -11.2 ps          -14.0 ps
+hold, shift, fast                              -27.6 ps          -34.9 ps
+static drop, flow's report at SS, VDD          3.01%             3.01%
+total power, flow's report                     29.0 mW           29.2 mW
+=============================================  ================  ================
+
+top-r1's worst path, from ``final_timing_func_slow.log``::
+
+   Startpoint: u_grid/slot[2]$_SDFFE_PP0P_
+   Endpoint: u_input_buffer/feed_keep[12]$_SDFF_PN0_
+                         503.6  503.6   clock network delay (propagated)
+   ...
+                         335.7 1389.7   clock network delay (propagated)
+                               -113.6   slack (VIOLATED)
+   Failing max endpoints, start -> end:
+         25  u_grid -> u_input_buffer
+
+The path has about 420 ps of repeated wire across the die, and its launch
+clock is 168 ps later than its capture clock. top-r2 halved the M6 pitch
+over the SRAMs for the drop and came out with -83 ps of hold after the tree;
+it was stopped. top-r3 let the tree builder clock the tiles early by their
+views' insertion delay, which gave a better tree at placement and a worse one
+after routing: the tiles' registers are clocked 112 ps before the flops'
+mean. top-r1's tile-pin step is not kept in the repository (its scripts were
+replaced for top-r3), so top-r3 is the build that ``make`` reproduces and the
+one signed off below.
+
+top-s1: the whole sign-off run
+==============================
+
+``signoff run signoff/mlse_top.toml -j 10 --record`` on top-r3. The figures
+and the failing items are listed in signoff/pending and in the README.
