@@ -77,5 +77,33 @@ one signed off below.
 top-s1: the whole sign-off run
 ==============================
 
-``signoff run signoff/mlse_top.toml -j 10 --record`` on top-r3. The figures
-and the failing items are listed in signoff/pending and in the README.
+``signoff run signoff/mlse_top.toml -j 10 --record`` on top-r3: 24 checks
+passed, among them gate-level simulation, mutants (30 of 30, 19 of 20), LVS,
+DRC (255 of 1,272 windows) and levels, against the signed-off tile. Five
+failed::
+
+   FAIL  slack   setup/func/SS: -0.18809 ns, u_input_buffer/feed_data[42]$_DFF_P_/QN to u_tile_7/feed_data[42]; 19 of 3831 endpoints miss
+                 hold/func/FF: -0.034863 ns, u_tile_3/dec_word[30] to u_output_buffer/merge_word[30]$_DFF_P_/D; 18 of 3826 endpoints miss
+                 output_setup/shift/SS: -0.014106 ns, u_ring/node/ring_out_valid$_SDFF_PN0_/QN to ring_out_valid
+   FAIL  clocks  port_skew/func/SS/clk: 0.14414 ns (at most 0.0527), u_input_buffer/feed_mark[4]$_SDFF_PN0_/CLK
+                 slew/func/TT: 66.52 ps (at most 60), u_input_buffer/feed_load[7]$_SDFF_PN0_/CLK
+   FAIL  electrical  slew/func/SS: 69 pins over; worst u_ring/node/held_data[18]$_SDFFE_PP0P_/SE 0.4408 ns (at most 0.32)
+   FAIL  ir      drop/VDD: 3.668 % (at most 2.5), 25.7 mV at u_adaptation/u_table/macro
+   FAIL  crossings  unlisted/func: 72 crossings with no [[crossing]] entry
+
+The ring handshake's crossings then got their entries in the sign-off
+configuration (request and acknowledge as synchronizers, the held request and
+reply fields as qualified), and ``--only crossings`` passed (top-cross, 6 of
+6).
+
+top-s2: the whole run again
+===========================
+
+``signoff run signoff/mlse_top.toml -j 8 --record --out build/signoff/mlse_top-s2``
+on the same layout, with the crossing entries::
+
+   SIGNOFF OPEN mlse_top (not signed off): 25 passed; open: ir, slack, clocks, electrical
+
+Every remaining miss stands in signoff/pending with its figure. Power is
+210.7 mW at TT on the workload, 204.9 mW of it in the tiles and SRAMs, and
+the layout holds 345,614 logic cells at all levels.
