@@ -121,6 +121,10 @@ def tile_token(token, tile, port_names, delimiter, divider, tile_divider=None):
     name = re.sub(r"(?<!\\)" + re.escape(divider), "\\" + divider, token)
     if tile_divider and tile_divider != divider:
         name = re.sub(r"(?<!\\)" + re.escape(tile_divider), divider, name)
+    # sta splits a name at '/' whatever the file's divider, so a '/' inside one
+    # of the tile's flat names must be escaped too
+    if divider != "/":
+        name = re.sub(r"(?<!\\)/", r"\\/", name)
     return f"{tile}{divider}{name}"
 
 
@@ -144,16 +148,35 @@ def stitch(top, tile, tiles):
                 raise ValueError(f"{tile.path} has no net on port {port}, which {net['name']} reaches in {name}")
             inner = ports[port]
             joined += 1
+
+            # A node of the port net can carry an internal net's name, which sta
+            # can't find inside the tile (Warning 1650), so it is renamed onto
+            # the port net with an index of its own.
+            def alias(field, port=port):
+                base, _, index = field.rpartition(tile.delimiter)
+                if base and index.isdigit() and base not in names:
+                    return f"{port}{tile.delimiter}{100000 + int(index)}"
+                return field
+
             total += inner["total"]
             for item in inner["conn"]:
                 if item[0] == "*P":
                     continue
-                conn.append([item[0], tile_token(item[1], name, names, top.delimiter, top.divider, tile.divider)] + item[2:])
+                conn.append([item[0], tile_token(alias(item[1]), name, names, top.delimiter, top.divider, tile.divider)] + item[2:])
             for item in inner["cap"]:
+                # sta finds no net inside a tile whose flat name holds a '/'
+                # (Warning 1650), so a coupling cap to a net that is not a
+                # port of the tile is grounded at this end.
+                fields = item[1:-1]
+                if len(fields) == 2:
+                    fields = [field for field in fields if field.split(tile.delimiter)[0] in names][:2] \
+                        or [alias(fields[0])]
+                else:
+                    fields = [alias(field) for field in fields]
                 cap.append([item[0]] + [tile_token(field, name, names, top.delimiter, top.divider, tile.divider)
-                                        for field in item[1:-1]] + [item[-1]])
+                                        for field in fields] + [item[-1]])
             for item in inner["res"]:
-                res.append([item[0]] + [tile_token(field, name, names, top.delimiter, top.divider, tile.divider)
+                res.append([item[0]] + [tile_token(alias(field), name, names, top.delimiter, top.divider, tile.divider)
                                         for field in item[1:-1]] + [item[-1]])
         out.append(f"*D_NET {net['name']} {total:.6g}")
         out.append("*CONN")

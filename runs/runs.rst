@@ -24,6 +24,7 @@ top-r1      top       12     routed, GDS      -113.6    -723.7    -27.6       0 
 top-r3      top       12     routed, GDS      -188.1    not read  -54.5       0         529.2 x 230.04 um
 top-s1      top       12     sign-off         -188.1    -1462.0   -34.9       0         FAIL, see the record
 top-s2      top       12     sign-off         -188.1    -1462.0   -34.9       0         OPEN, misses all pending
+flat-r1     both      12     flat timing      -459.2    -13680.4  -29.4       n/a       func SS setup, FF hold
 ==========  ========  =====  ===============  ========  ========  ==========  ========  ===========================
 
 The top's runs from top-r1 on use the views of tile-r1. top-s1 misses setup

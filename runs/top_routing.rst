@@ -107,3 +107,33 @@ on the same layout, with the crossing entries::
 Every remaining miss stands in signoff/pending with its figure. Power is
 210.7 mW at TT on the workload, 204.9 mW of it in the tiles and SRAMs, and
 the layout holds 345,614 logic cells at all levels.
+
+flat-r1: flat timing of the whole hierarchy
+===========================================
+
+``make flat-timing`` on top-s1's netlist and SPEF with the tile's (tile-s3)
+linked into all eight instances. The stitching of the tile's SPEF onto the
+top's at each tile pin first left nets that sta could not find (Warning 1650,
+13,712 lines), because the tile's flat names hold a '/'. Such nodes are now
+renamed onto the port net, and coupling caps to the tile's inner nets are
+grounded at the port net's end (``measure/stitch_spef.py``). The run then read
+every net, and gave:
+
+======  ======  =====  ========  ==========  ==========  ==========
+mode    corner  check  flat      TNS flat    top alone   tile alone
+======  ======  =====  ========  ==========  ==========  ==========
+func    SS      setup  -459.2    -13,680     -188.1      +12.5
+func    SS      hold   +5.4      0           +34.9       +20.7
+func    FF      setup  -194.5    -1,085      +37.4       +135.2
+func    FF      hold   -29.4     -1,259      -34.9       +4.6
+shift   SS      setup  -14.1     -22.7       -14.1       +8,957
+shift   FF      hold   -29.4     -539        -34.9       +4.6
+======  ======  =====  ========  ==========  ==========  ==========
+
+The worst flat paths go from the feed registers into the far tiles
+(``u_input_buffer/feed_data[8]`` to ``u_tile_7/feed_data_q[8]``, -459.2 ps).
+Flat timing is about 270 ps worse than the top alone on them, because the
+tile's Liberty view gives each input one setup value whatever the slew,
+while the top's long feed nets arrive with slow edges and the tile's input
+buffers then take longer. Inside the tiles flat timing equals the tile alone
+(+40.5 ps on the worst path read there).
