@@ -137,3 +137,17 @@ tile's Liberty view gives each input one setup value whatever the slew,
 while the top's long feed nets arrive with slow edges and the tile's input
 buffers then take longer. Inside the tiles flat timing equals the tile alone
 (+40.5 ps on the worst path read there).
+
+measure-r1: clock trees, SLVT share and floorplan of the routed levels
+======================================================================
+
+``make clock-tree`` on the routed levels fails: the clock varies by 171.2 ps
+across the levels (top registers on tile paths 230.1 to 434.9 ps, tile edge
+registers 263.8 to 351.8 ps at SS, limit 74 ps), and 26 of 1,960 registers
+between the levels lie more than 52.7 ps from the flat mean (the latest are
+``feed_mark[4]`` and ``feed_keep[7]`` at +134 ps, the earliest the
+adaptation's table registers at -70.9 ps). ``make floorplan-metrics``
+passes, with no top wire over a tile. ``make vt-share`` did not run on the
+routed databases: its odb script stopped with an error (``odb_facts.tcl``,
+line 137), so the SLVT share of the routed top and chip is not measured. The
+routed tile's share, counted from its netlist, is 21.5% (tile-r1).
