@@ -147,7 +147,7 @@ registers 263.8 to 351.8 ps at SS, limit 74 ps), and 26 of 1,960 registers
 between the levels lie more than 52.7 ps from the flat mean (the latest are
 ``feed_mark[4]`` and ``feed_keep[7]`` at +134 ps, the earliest the
 adaptation's table registers at -70.9 ps). ``make floorplan-metrics``
-passes, with no top wire over a tile. ``make vt-share`` did not run on the
-routed databases: its odb script stopped with an error (``odb_facts.tcl``,
-line 137), so the SLVT share of the routed top and chip is not measured. The
-routed tile's share, counted from its netlist, is 21.5% (tile-r1).
+passes, with no top wire over a tile. ``make vt-share`` first stopped (``odb_facts.tcl``, line 137), because it
+ran beside ``floorplan-metrics`` and the two wrote the same facts file; run
+alone it passes: SLVT is 21.52% of the tile's 47,085 cells, 10.74% of the
+top's own 12,668 and 21.17% of the chip's 389,348 (limit 25%).
