@@ -21,3 +21,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline from RTL freeze on: the synthesized tile at 58% starting utilization
+# (101.52 um square, 10,306 um2), with room for the row and site grid only
+[[goal]]
+figure = "die_area_um2"
+max = 10400

@@ -67,3 +67,10 @@ max = 280
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0
+
+# Outline from RTL freeze on: eight tiles at 58% in two rows of four, channels
+# of at most 10 um and the buffer columns at both ends (121,737 um2 at 2.3:1;
+# about 122,700 um2 once the tile is shaped for an outline of 2.5:1)
+[[goal]]
+figure = "die_area_um2"
+max = 123000
