@@ -11,9 +11,12 @@ from measure_lib import ROOT, Verdict, heading, main_guard, odb_facts, physical_
 sys.path.insert(0, os.path.join(ROOT, "flow"))
 from check_floorplan import LEVELS  # noqa: E402
 
-# The plan's outline figures, which follow from its cell estimates and are reported only
+# The plan's first outline figures, which followed from its cell estimates and are reported only
 PLAN_TILE_SIDE_UM = 74.0
 PLAN_TOP_UM = (440.0, 176.0)
+
+# The outline target of the top, width over height
+TOP_ASPECT = (2.4, 2.6)
 
 
 def um(value, facts):
@@ -69,6 +72,8 @@ def main():
     parser.add_argument("--stage", choices=("placed", "routed"), required=True)
     parser.add_argument("--channel-max-um", type=float, default=LEVELS["top"]["tile"]["channel_max_um"],
                         help="widest channel between tiles")
+    parser.add_argument("--aspect", type=float, nargs=2, default=TOP_ASPECT, metavar=("MIN", "MAX"),
+                        help="the top's width over height")
     args = parser.parse_args()
 
     verdict = Verdict("floorplan-metrics")
@@ -91,8 +96,9 @@ def main():
 
     heading("Top")
     die_w, die_h = outline("top", top, verdict)
-    print(f"  aspect {die_w / die_h:.2f}:1, the plan's estimate about 2.5:1 near {PLAN_TOP_UM[0]:g} x "
-          f"{PLAN_TOP_UM[1]:g} um (reported, not judged)")
+    verdict.judge(args.aspect[0] <= die_w / die_h <= args.aspect[1],
+                  f"aspect {die_w / die_h:.2f}:1, target {args.aspect[0]:g} to {args.aspect[1]:g}:1 (about 2.5:1); "
+                  f"the first estimate was {PLAN_TOP_UM[0]:g} x {PLAN_TOP_UM[1]:g} um")
 
     # Tiles in rows and columns
     tiles = [block for block in top["blocks"] if block["master"] == rule["master"]]

@@ -122,6 +122,9 @@ floorplan-metrics-selftest:
 	$(MEASURE_CASE) --case "an M4 wire across u_tile_1" --expect "over a tile" -- \
 	    $(MEASURE_PYTHON) -B $(MEASURE_DIR)/floorplan_metrics.py --work $(MEASURE_SELFTEST) --stage routed \
 	    --tile-odb $(MEASURE_TILE_ODB) --top-odb $(MEASURE_SELFTEST)/top_wire.odb
+	$(MEASURE_CASE) --case "aspect target moved to 2.6 to 3.0" --expect "FAIL aspect" -- \
+	    $(MEASURE_PYTHON) -B $(MEASURE_DIR)/floorplan_metrics.py --work $(MEASURE_SELFTEST) --stage $(MEASURE_STAGE) \
+	    --tile-odb $(MEASURE_TILE_ODB) --top-odb $(MEASURE_TOP_ODB) --aspect 2.6 3.0
 	$(MEASURE_CASE) --case "channel limit lowered to 5 um" --expect "FAIL row 0: u_tile_0 | u_tile_1" -- \
 	    $(MEASURE_PYTHON) -B $(MEASURE_DIR)/floorplan_metrics.py --work $(MEASURE_SELFTEST) --stage $(MEASURE_STAGE) \
 	    --tile-odb $(MEASURE_TILE_ODB) --top-odb $(MEASURE_TOP_ODB) --channel-max-um 5

@@ -195,10 +195,14 @@ proc stitch_scan_chains {args} {
             utl::info FLW 916 "Scan chain $scan_in -> $scan_out on $clock: [llength $ordered] flops."
         }
     }
+    scan_check_single_driver $block
 }
 
-# Drives a chain output through a buffer beside the last flop. Any earlier
-# driver of the port (the RTL's tie to 0) is removed.
+# Drives a chain output through a buffer beside the last flop. The RTL ties
+# each scan output low; synthesis may have put buffers between the tie and the
+# port. Every earlier driver of the port is removed: tie cells, and buffers or
+# inverters whose only input traces back to a tie and which drive nothing else.
+# Any other driver stops the flow, and so does a net left with two drivers.
 proc scan_drive_port {block port net buffer last} {
     set bterm [$block findBTerm $port]
     if {$bterm eq "NULL"} {
@@ -207,24 +211,7 @@ proc scan_drive_port {block port net buffer last} {
     set old [$bterm getNet]
     if {$old ne "NULL"} {
         $bterm disconnect
-        foreach iterm [$old getITerms] {
-            set cell [$iterm getInst]
-            if {[$iterm isOutputSignal] && [string match TIE* [[$cell getMaster] getName]]} {
-                $iterm disconnect
-                set used 0
-                foreach other [$cell getITerms] {
-                    if {[$other getNet] ne "NULL" && [$other getSigType] ni {POWER GROUND}} {
-                        set used 1
-                    }
-                }
-                if {!$used} {
-                    odb::dbInst_destroy $cell
-                }
-            }
-        }
-        if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} {
-            odb::dbNet_destroy $old
-        }
+        scan_remove_tie_tree $block $old $port
     }
 
     set master [[ord::get_db] findMaster $buffer]
@@ -236,4 +223,92 @@ proc scan_drive_port {block port net buffer last} {
     $bterm connect $out
     $cell setLocation {*}[$last getLocation]
     $cell setPlacementStatus PLACED
+    scan_check_single_driver $block [list $net $out]
+}
+
+# Removes the tie-off that drove a scan output (net old, now cut from the
+# port): walks back through single-input cells to a TIE cell and destroys
+# every cell on the way that no longer drives a load.
+proc scan_remove_tie_tree {block old port} {
+    set net $old
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} {
+            utl::error FLW 918 "Scan output $port was driven from port net [$net getName]"
+        }
+        set drivers {}
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend drivers $iterm
+            } elseif {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads > 0} {
+            # The tie-off also feeds logic: cut only the port, keep the net.
+            return
+        }
+        if {[llength $drivers] != 1} {
+            utl::error FLW 918 "Scan output $port: net [$net getName] has [llength $drivers] drivers"
+        }
+        set cell [[lindex $drivers 0] getInst]
+        set master [[$cell getMaster] getName]
+        set inputs {}
+        foreach iterm [$cell getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        if {[string match TIE* $master]} {
+            set next "NULL"
+        } elseif {[regexp {^(BUF|INV|HB)} $master] && [llength $inputs] == 1} {
+            set next [lindex $inputs 0]
+        } else {
+            utl::error FLW 918 "Scan output $port was driven by [$cell getName] ($master), not a tie-off"
+        }
+        set outputs 0
+        foreach iterm [$cell getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+                incr outputs
+            }
+        }
+        if {$outputs} {
+            return
+        }
+        odb::dbInst_destroy $cell
+        if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+            odb::dbNet_destroy $net
+        }
+        set net $next
+    }
+}
+
+# Stops the flow if any of the given nets (all nets if none are given) has
+# more than one driver: cell outputs and the block's input ports.
+proc scan_check_single_driver {block {nets {}}} {
+    if {![llength $nets]} {
+        set nets [$block getNets]
+    }
+    set bad {}
+    foreach net $nets {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set drivers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                incr drivers
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                incr drivers
+            }
+        }
+        if {$drivers > 1} {
+            lappend bad "[$net getName] ($drivers)"
+        }
+    }
+    if {[llength $bad]} {
+        utl::error FLW 919 "Nets with more than one driver: [lrange $bad 0 19] ([llength $bad] in all)"
+    }
+    return 0
 }

@@ -43,6 +43,8 @@ export SYNTH_REPEATABLE_BUILD = 1
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(FLOW_TILE)/die_size.tcl
 export MLSE_UTILIZATION = 58
+# Width over height: about 107 x 96.5 um, for a top outline of about 2.5:1
+export MLSE_ASPECT = 1.11
 # Our own pin placement runs as FOOTPRINT_TCL, which also stops ORFS from
 # placing the pins again after global placement.
 export FOOTPRINT_TCL = $(FLOW_TILE)/pins.tcl

@@ -1,12 +1,15 @@
 # mlse_top clock tree and repair settings, included by config.mk
 
 # Clock tree and repair
-# The SRAMs' clock pins are taken off the clock net for the tree and hung on
-# a leaf of the register tree after it, so that the tree builder does not put
-# them on the tiles' macro tree. The builder clocks the tiles early by the
-# insertion delay in their views' clock tree path arcs. Repair follows in the
-# same hook.
+# The tree builder clocks the top's flops only. The SRAMs' clock pins are
+# taken off the clock net for the tree and hung on a leaf of the register
+# tree after it, and the tiles get a trunk of their own along the middle
+# channel (flow/top/clock_tree.tcl). Gated and ungated leaves are built to the
+# same number of levels, and the clusters are kept small for the slew limit.
+# Repair follows in the same hook.
 export PRE_CTS_TCL = $(FLOW_TOP)/pre_cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+    -buf_list BUFx12_ASAP7_75t_L -sink_clustering_size 16 -sink_clustering_max_diameter 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_TOP)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10

@@ -52,6 +52,17 @@ close $sdc_out
 set ::clock_tree_built $tree
 read_sdc $sdc_file
 
+# Input slews
+# The view is timed with the slews that the top's repair keeps at the tile's
+# pins, and the Liberty file then carries the data limit as each timed input
+# pin's max_transition, so the top's repair and sign-off hold the top to it.
+# scan_en and test_mode are constant in every mode and keep the cells' limits.
+set data_slew 60
+set clock_slew 40
+set data_inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
+set_input_transition $data_slew $data_inputs
+set_input_transition $clock_slew [get_ports clk]
+
 # Parasitics: extracted once routed (the kit has one set of rules for every
 # corner), estimated before
 if {$routed} {
@@ -89,6 +100,27 @@ if {$tree} {
 }
 
 write_timing_model -library_name mlse_tile_$corner $out/mlse_tile_$corner.lib
+
+set lib_file [open $out/mlse_tile_$corner.lib]
+set lib_text [read $lib_file]
+close $lib_file
+set limited 0
+set lib_lines {}
+foreach line [split $lib_text \n] {
+    lappend lib_lines $line
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin_name] && $pin_name ni {clk scan_en test_mode} \
+        && [llength [get_ports -quiet $pin_name]] && [get_property [get_ports $pin_name] direction] eq "input"} {
+        lappend lib_lines "      max_transition : $data_slew;"
+        incr limited
+    }
+}
+if {$limited == 0} {
+    utl::error FLW 974 "No input pin found in the written view to carry max_transition"
+}
+set lib_file [open $out/mlse_tile_$corner.lib w]
+puts -nonewline $lib_file [join $lib_lines \n]
+close $lib_file
+utl::info FLW 975 "max_transition $data_slew ps on $limited input pins of the $corner view"
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out/mlse_tile.lef
 }

@@ -1,0 +1,297 @@
+# Clock tree of clk at the top
+#
+# The tree builder clocks the top's flops only. The tiles are taken off the
+# clock net before it and hang on a trunk of their own along the middle
+# channel, padded so that each tile's registers see the clock when the top's
+# flops do: the tile pin is reached early by the tile's own insertion delay.
+# Leaves that the builder left early (the clock-gated registers, mostly) are
+# then delayed to the mean. Hook scripts are sourced inside a proc, so the
+# state shared between the hooks is global.
+
+# Late latency of a rising clk edge at a pin, in ps, or "" off clk
+proc top_rise_latency {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set late {}
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {\mclk \^ \(clock prop\)} [$path tag]]} {
+            lappend late [sta::time_sta_ui [$path arrival]]
+        }
+    }
+    $paths finish
+    if {![llength $late]} {
+        return ""
+    }
+    return [tcl::mathfunc::max {*}$late]
+}
+
+proc top_mean {values} {
+    return [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
+}
+
+# Tile clock pins off the clock net before the tree
+proc top_detach_tile_clocks {} {
+    set ::top_tile_clocks {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "mlse_tile"} continue
+        set iterm [$inst findITerm clk]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            utl::error FLW 985 "Tile [$inst getName] has no clock net"
+        }
+        lappend ::top_tile_clocks [list [$inst getName] [$net getName]]
+        $iterm disconnect
+    }
+    utl::info FLW 986 "Clock pins of [llength $::top_tile_clocks] tiles taken off the clock net"
+}
+
+# Flops on clk, grouped by the net on their clock pin
+proc top_leaf_groups {} {
+    set groups {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm CLK] getNet]
+        if {$net eq "NULL"} continue
+        dict lappend groups [$net getName] [$inst getName]
+    }
+    set leaves {}
+    dict for {net names} $groups {
+        set latencies {}
+        foreach name $names {
+            set latency [top_rise_latency [get_pins $name/CLK]]
+            if {$latency ne ""} {
+                lappend latencies $latency
+            }
+        }
+        if {[llength $latencies]} {
+            dict set leaves $net [list [top_mean $latencies] [llength $latencies] $names]
+        }
+    }
+    return $leaves
+}
+
+proc top_flop_mean {leaves} {
+    set sum 0.0
+    set count 0
+    dict for {net entry} $leaves {
+        lassign $entry mean size
+        set sum [expr {$sum + $mean * $size}]
+        incr count $size
+    }
+    return [list [expr {$sum / $count}] $count]
+}
+
+proc top_centroid {names} {
+    set block [ord::get_db_block]
+    set x 0.0
+    set y 0.0
+    foreach name $names {
+        set box [[$block findInst $name] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    return [list [ord::dbu_to_microns [expr {round($x / [llength $names])}]] \
+        [ord::dbu_to_microns [expr {round($y / [llength $names])}]]]
+}
+
+# Early leaves
+# A leaf more than tolerance ps ahead of the flops' mean gets delay buffers
+# between its driver and its flops: one first, to learn what a buffer gives
+# on that leaf, then as many more as the rest of its lead asks for.
+proc top_balance_leaves {cell tolerance} {
+    set leaves [top_leaf_groups]
+    lassign [top_flop_mean $leaves] target count
+    utl::info FLW 987 [format "Flops on clk: %d, mean late latency %.1f ps before leaf balancing" $count $target]
+
+    set early {}
+    dict for {net entry} $leaves {
+        lassign $entry mean size names
+        if {$mean < $target - $tolerance} {
+            dict set early $net [list $mean $names]
+        }
+    }
+    set index 0
+    foreach round {first rest} {
+        set inserted {}
+        dict for {net entry} $early {
+            lassign $entry mean names
+            set lead [expr {$target - $mean}]
+            if {$round eq "first"} {
+                set count 1
+            } else {
+                set gain [dict get $::top_leaf_gain $net]
+                set count [expr {$gain > 1.0 ? int(round(($lead - $tolerance / 2.0) / $gain)) : 0}]
+            }
+            set driven [get_nets -of_objects [get_pins [lindex $names 0]/CLK]]
+            for {set i 0} {$i < $count} {incr i} {
+                set driven_name [get_full_name $driven]
+                insert_buffer -buffer_cell $cell -net $driven_name -location [top_centroid $names] \
+                    -buffer_name clk_leaf_delay_$index -net_name clk_leaf_delay_net_$index
+                incr index
+                set driven [get_nets -of_objects [get_pins [lindex $names 0]/CLK]]
+            }
+            dict lappend inserted $net [list $mean $names $count]
+        }
+        estimate_parasitics -placement
+        dict for {net records} $inserted {
+            lassign [lindex $records 0] before names count
+            set latencies {}
+            foreach name $names {
+                lappend latencies [top_rise_latency [get_pins $name/CLK]]
+            }
+            set after [top_mean $latencies]
+            if {$round eq "first"} {
+                dict set ::top_leaf_gain $net [expr {$after - $before}]
+                dict set early $net [list $after $names]
+            }
+            utl::info FLW 988 [format "Leaf %s (%d flops): %.1f -> %.1f ps, %d buffers" \
+                $net [llength $names] $before $after $count]
+        }
+    }
+    lassign [top_flop_mean [top_leaf_groups]] mean count
+    utl::info FLW 989 [format "Flops on clk: mean late latency %.1f ps after leaf balancing, %d delay buffers" $mean $index]
+    return $mean
+}
+
+# Tile clock insertion delay at the slow corner, from the tile's view: the
+# mean of its early and late clock tree path arcs
+proc top_tile_insertion {} {
+    set view ""
+    foreach lib $::env(ADDITIONAL_LIBS) {
+        if {[string match *mlse_tile_slow.lib $lib]} {
+            set view $lib
+        }
+    }
+    if {$view eq ""} {
+        utl::error FLW 991 "No slow tile view in ADDITIONAL_LIBS"
+    }
+    set file [open $view]
+    set text [read $file]
+    close $file
+    set values {}
+    foreach kind {min max} {
+        if {![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) \\{\\s*values\\(\"(\[0-9.\]+)\"\\)" \
+            $text -> value]} {
+            utl::error FLW 992 "No ${kind}_clock_tree_path rise arc in [file tail $view]"
+        }
+        lappend values $value
+    }
+    return [top_mean $values]
+}
+
+proc top_place_buffer {name cell x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc top_pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Tile trunk
+# From a root buffer beside the clk pin up to the middle channel, then a
+# balanced branch west and east, each ending in a buffer between a column's
+# two tiles, whose clock pins face each other across the channel. Padding
+# buffers near the root bring the tiles' registers to the top flops' mean.
+proc top_build_tile_trunk {cell flop_mean} {
+    set block [ord::get_db_block]
+    if {![info exists ::top_tile_clocks] || ![llength $::top_tile_clocks]} {
+        utl::error FLW 993 "No tile clock pins were taken off before the tree"
+    }
+    set port [$block findBTerm clk]
+    set port_net [$port getNet]
+    lassign [top_pin_centre [lindex [$port getBPins] 0]] port_x port_y
+    set core [$block getCoreArea]
+    set core_bottom [ord::dbu_to_microns [$core yMin]]
+
+    # Tile pins by column
+    set columns {}
+    foreach entry $::top_tile_clocks {
+        set iterm [[$block findInst [lindex $entry 0]] findITerm clk]
+        lassign [top_pin_centre $iterm] x y
+        dict lappend columns [format %.3f $x] [list $iterm $y]
+    }
+    set column_xs [lsort -real [dict keys $columns]]
+    if {[llength $column_xs] != 4} {
+        utl::error FLW 994 "Expected four tile columns, found [llength $column_xs]"
+    }
+    set axis 0.0
+    foreach entry $::top_tile_clocks {
+        lassign [top_pin_centre [[$block findInst [lindex $entry 0]] findITerm clk]] - y
+        set axis [expr {$axis + $y / [llength $::top_tile_clocks]}]
+    }
+
+    # Buffers and nets
+    set root [top_place_buffer clk_tile_root $cell $port_x [expr {$core_bottom + 1.0}]]
+    [$root findITerm A] connect $port_net
+    set rise_net [odb::dbNet_create $block clk_tile_rise]
+    [$root findITerm Y] connect $rise_net
+    set rise_y [expr {($core_bottom + $axis) / 2.0}]
+    set rise [top_place_buffer clk_tile_rise $cell $port_x $rise_y]
+    [$rise findITerm A] connect $rise_net
+    set centre_net [odb::dbNet_create $block clk_tile_centre]
+    [$rise findITerm Y] connect $centre_net
+
+    set centre_x [top_mean $column_xs]
+    set centre [top_place_buffer clk_tile_centre $cell $centre_x $axis]
+    [$centre findITerm A] connect $centre_net
+    set branch_net [odb::dbNet_create $block clk_tile_branch]
+    [$centre findITerm Y] connect $branch_net
+
+    foreach side {west east} pair [list [lrange $column_xs 0 1] [lrange $column_xs 2 3]] {
+        set branch [top_place_buffer clk_tile_$side $cell [top_mean $pair] $axis]
+        [$branch findITerm A] connect $branch_net
+        set side_net [odb::dbNet_create $block clk_tile_$side]
+        [$branch findITerm Y] connect $side_net
+        foreach x $pair {
+            set column [lsearch -exact $column_xs $x]
+            set leaf [top_place_buffer clk_tile_column_$column $cell $x $axis]
+            [$leaf findITerm A] connect $side_net
+            set leaf_net [odb::dbNet_create $block clk_tile_column_$column]
+            [$leaf findITerm Y] connect $leaf_net
+            foreach pin [dict get $columns $x] {
+                [lindex $pin 0] connect $leaf_net
+            }
+        }
+    }
+
+    # Padding
+    set insertion [top_tile_insertion]
+    set target [expr {$flop_mean - $insertion}]
+    set pins {}
+    foreach entry $::top_tile_clocks {
+        lappend pins [get_pins [lindex $entry 0]/clk]
+    }
+    estimate_parasitics -placement
+    set latencies {}
+    foreach pin $pins {
+        lappend latencies [top_rise_latency $pin]
+    }
+    set before [top_mean $latencies]
+    set pad 0
+    set gain 0.0
+    set arrival $before
+    while {$arrival < $target - 8.0 && $pad < 24} {
+        insert_buffer -buffer_cell $cell -net clk_tile_rise \
+            -location [list $port_x [expr {$core_bottom + 3.0 + $pad}]] \
+            -buffer_name clk_tile_pad_$pad -net_name clk_tile_pad_net_$pad
+        incr pad
+        estimate_parasitics -placement
+        set latencies {}
+        foreach pin $pins {
+            lappend latencies [top_rise_latency $pin]
+        }
+        set arrival [top_mean $latencies]
+    }
+    utl::info FLW 995 [format "Tile trunk: insertion %.1f ps, target pin latency %.1f ps, %.1f ps bare, %.1f ps with %d padding buffers, pins %.1f to %.1f ps" \
+        $insertion $target $before $arrival $pad [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
+    if {$arrival > $target + 25.0} {
+        utl::warn FLW 996 [format "Tile trunk is %.1f ps late for its target" [expr {$arrival - $target}]]
+    }
+}
