@@ -14,7 +14,9 @@
     "rtl/mlse_input_ram.sv",
     "rtl/mlse_decision_ram.sv",
     "rtl/mlse_table_ram.sv",
+    "rtl/mlse_grid_counter.sv",
     "rtl/mlse_grid.sv",
+    "rtl/mlse_grid_east.sv",
     "rtl/mlse_input_buffer.sv",
     "rtl/mlse_output_buffer.sv",
     "rtl/mlse_entry_convert.sv",

@@ -2,13 +2,16 @@
 Design review record
 =====================
 
-The plan was reviewed against the requirements before design work, by
-reviewers who had no part in it and were given only the requirements and the
-plan. Each finding below is a concrete case that breaks the plan as it was
-drafted, with the fix now in the specification and the test or run that
-covers it. Findings R1 to R10 come from the first review, C1 to C5 from a
-second reading of the plan. Bench runs are those of the Biskra-MLSE top testbench,
-section Runs.
+The plan was reviewed against the requirements before design work, from the
+requirements and the plan alone. Each finding below is a concrete case that
+breaks the plan as it was drafted, with the fix now in the specification and
+the test or run that covers it. Findings R1 to R10 come from the first
+review and C1 to C5 from a second reading of the plan. Findings X1 to X15
+come from the review of the cross-die change. Bench runs are those of the
+Biskra-MLSE top testbench, section Runs.
+
+Plan before design work
+=======================
 
 .. list-table::
    :header-rows: 1
@@ -146,3 +149,231 @@ section Runs.
        symbols -2 and -1 are 0. The clear is part of the add-compare-select
        cycle and is timed with it.
      - bench ``start_state``; the add-compare-select timing report.
+
+Cross-die change
+================
+
+The cross-die change (Biskra-MLSE design plan, section Cross-die relays) puts
+a port register ahead of the grid, a second copy of the grid's counters at
+the east end and a relay on every path between the two ends of the die. It
+was reviewed from the requirements, the plan, the interface and the change
+as planned, before the RTL. The entries below give each finding, most serious
+first, with the case, the verdict, the resolution in the design as the RTL
+now has it, and the test or run that checks it.
+
+None of the bench runs, assertions or timing runs named below has been made
+on the changed RTL yet, so each of them is still to be run. The reference
+model and the testbench still expect the former timing (latency 255, frame
+updates used from ``f0+6`` and ring table writes from ``f1+3``), and they
+must follow the plan before any bench run can pass. Five bench cases for this
+change are to be added, and the entries name them as new cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 12 32 23
+
+   * - id
+     - case
+     - verdict
+     - resolution
+     - test or run
+   * - X1
+     - The two copies of the counters split if an event reaches one copy a
+       cycle late. With the arm relayed, the east copy lags the west by one
+       cycle from then on. Word 0 of slot ``k`` then meets the east copy at
+       ``r = 0`` instead of 1 and is written as word 1 into the wrong bank,
+       and every report lands in phase 2 mod 4, so no frame ever updates.
+       With the re-arm relayed, the west drains ``S+1`` to ``S+18`` while
+       the east drains ``S`` to ``S+17``. A core reset reaching the ends at
+       different depths splits them the same way.
+     - fault in the change as planned (high)
+     - Each event is decided once, at the end that holds its inputs. The arm
+       is decided at the west end from the port register, the re-arm at the
+       east end from the ring's request and the east copy. Both registers of
+       an event load at the same edge, one of them the relay, and each copy
+       shows the event in the cycle it holds it, over its own counters. The
+       port register, both copies and the event registers take the core
+       reset directly.
+     - Assertion ``grid_copies_agree`` through every bench run. New case with
+       ``CONTROL.rearm`` writes reaching the core in east phases 13, 14, 15
+       and 0. The top's flat timing and its sign-off run must show no
+       one-cycle path between the ends that does not pass a relay. All to be
+       run.
+   * - X2
+     - If the arm is decided only while the grid is unarmed, a distributor
+       that keeps its old phase loses the first segment after a drain. Its
+       sop is in the port register in ``T(S+18)+1``, the last cycle of the
+       drain, and its words reach the grid register after the grid is
+       unarmed, so they are neither stored nor counted. The grid arms a slot
+       late and every slot number is then one off against the model.
+     - fault in the change as planned (high)
+     - The arm is decided when the grid would be unarmed in the next cycle,
+       which includes the last cycle of a drain (plan, sections Segment grid
+       and Re-arming). That segment becomes slot 0, with its first decision
+       in ``T(S+18)+258``.
+     - New case: a re-arm under back-to-back segments, with the sop at the
+       earliest arm and one cycle either side. Slot 0 must be the segment
+       of ``T(S+18)``, its first decision must come at ``T(S+18)+258``, and
+       ``DROP_COUNT`` must rise by exactly 18. To be run.
+   * - X3
+     - A word-0 record left from before a re-arm under full load (``S`` = 1
+       mod 32 leaves a 1 at index 16) or from before a reset would open the
+       output window of a slot numbered below 0 in the new grid, and
+       ``decision_valid`` and ``decision_sop`` would rise for 16 beats of
+       old data. The plan did not say how those windows are handled.
+     - gap in the plan, older than the change (high)
+     - The RTL already clears all 32 records at every arm and with the core
+       reset, and masks the lookups of the arming cycle. The plan now says
+       so (section Gearbox), and the interface lists the case.
+     - The new re-arm case of X2 expects ``decision_valid`` low until
+       ``T'(0)+258``, and the ``core_reset`` run covers the reset. Both to be
+       run. A sweep over ``S`` = 1, 8 and 16 mod 32 is not among the planned
+       cases.
+   * - X4
+     - With the broadcast relay, a frame's entry is at the tiles' north edges
+       in ``f5`` and used from ``f0+7``, the reporting engine's symbol
+       ``16+m+D``, where the plan had ``f4``, ``f0+6`` and ``14+m+D``. Ring
+       table writes move from ``f1+3`` to ``f1+4``. The output is bit-exact
+       to the model, so this changes function.
+     - the change's figure of two symbols holds, but the plan's Adaptation
+       table and the model were wrong (high)
+     - The plan's Adaptation section has the ``f5`` row and the new use
+       cycles. The model is still to follow. In the RTL the adaptation
+       unit's broadcast outputs are connected to the outputs of the
+       broadcast relay instead of its inputs, which gives those nets two
+       drivers and leaves the relay's inputs undriven. This must be
+       corrected before the case can pass.
+     - New case: an adaptation update whose use in ``f0+6`` against ``f0+7``
+       changes the output. To be run. An assertion that ``tbl_write`` at a
+       tile's north edge follows an updating ``f0`` by exactly 5 cycles has
+       not been written.
+   * - X5
+     - A relay that the placer leaves at one end of its span still leaves a
+       one-cycle path across most of the die. The single feed relay sends
+       the feed bus back west to two columns (144 more wires in a channel of
+       at most 10 um), and the 376 decision wires reach the east end
+       unmerged. The flat miss on the feed (flat-r1, -459.2 ps) is about
+       270 ps worse than the top alone (top-r3, -188.1 ps).
+     - unresolved risk (open)
+     - The plan's Cross-die relays section gives where each relay must sit,
+       the longest wire of each and the channel's load (about 460 wires on
+       about 600 horizontal tracks). The flow holds no relay in place.
+       flat-r1 puts the 270 ps on the slow edges of the long feed nets at
+       the tiles' inputs, which shorter nets should reduce.
+     - The top's placement run with the relays' positions reported, a
+       global route of the changed top for channel congestion, flat timing
+       at both corners with hold at FF on the short relay links, and the
+       top's sign-off run. All to be made.
+   * - X6
+     - As planned, the ring node would read the drop counter from the west
+       end across the die in the cycle of the read, and a capture while the
+       count steps (``0x00FF`` to ``0x0100``) mixes two values. A clear sent
+       from the east could lose or keep a drop counted in its cycle, and the
+       interface gave no outcome.
+     - fault in the change, gap in the interface (medium)
+     - The counter is at the east end and counts a registered drop pulse
+       from the west, one cycle later than before (slot ``k`` from
+       ``T(k)+19``). Read and clear are local. A pulse in the cycle of a
+       clear leaves 1 (interface, sections Registers and Where requests
+       meet).
+     - New case: a ``DROP_COUNT`` clear meeting a drop pulse, expecting 1.
+       The ``framing`` run's ``DROP_COUNT`` reads. Both to be run. A cover
+       point on the coincidence is not planned.
+   * - X7
+     - The grid is unarmed with a re-arm pending, and the port register
+       holds a sop in the free-running phase-15 cycle. If the re-arm were
+       judged after the arm, the new grid would drain at once and drop its
+       first 18 segments.
+     - ambiguity in the change and the plan (medium)
+     - The re-arm is judged in the boundary cycle, where the grid is
+       unarmed, so it is ignored, and its request and ``STATUS`` bit 4
+       clear. A ``THRESHOLDS`` write staged for the boundary applies there.
+       The thresholds reach the tiles in ``T'(0)+4`` and slot 0's
+       ``feed_start`` is in ``T'(0)+6``, so slot 0 is the first slot sliced
+       with them, and ``CHANGE_SLOT`` records the held count.
+     - New case: an arm and a re-arm at the same boundary with a
+       ``THRESHOLDS`` write staged. To be run.
+   * - X8
+     - The change named a reset only for the port register's valid and sop.
+       About 740 new flip-flops join the core chains, and a scan load leaves
+       the two copies of the counters unequal.
+     - gap in the change (medium)
+     - The relays' control bits, the event registers and both copies take
+       the core reset, and the relays' data bits are not reset. The new
+       flip-flops join chains 16 to 18 in placement order.
+       ``grid_copies_agree`` is off while ``test_mode`` is high or the core
+       is in reset. A core reset must follow a scan load (plan, section
+       Modes), and the assertion would fire if ``test_mode`` fell without
+       one.
+     - The scan shift and four-state simulations of the top, and hold in
+       ``shift`` on relay-to-relay links, in the top's sign-off run. To be
+       made.
+   * - X9
+     - The change moved every figure after the grid by one cycle, but the
+       feed relay adds a second cycle and the decision relay a third.
+     - fault in the change's text (low)
+     - The plan gives each figure section by section: phase 0 at
+       ``T(k)+2``, ``S(k) = T(k)+6``, words in the merge register at
+       ``T(k)+48+D+16w+d(w)``, reports at ``T(k)+17+m+D``, 22 cycles of
+       latency headroom. The figures match the RTL's constants (phase 0 at
+       ``T(k)+2``, merge offsets 48 and 17, latency ``246 + D``).
+     - The ``workload`` run's decisions and latency against the updated
+       model. To be run. Assertions at the tile edge on ``feed_start`` in
+       ``T(k)+6`` and ``feed_keep`` in ``T(k)+20`` have not been written.
+   * - X10
+     - The latency table rebuilt row by row ends with beat 14 on the port in
+       cycle 272, which is ``L+14``.
+     - confirmed, ``L`` = 258 (262 for ``D`` = 16)
+     - Every stage has a fixed length and the waits are fixed by the write
+       table, so ``L`` is constant and within 280 (plan, section Latency).
+     - The ``workload`` run (``latency_cycles`` 258, spread 0) and the new
+       re-arm cases. To be run.
+   * - X11
+     - A threshold change takes effect at the boundary at the end of
+       ``T(k)+1``. It passes the top's threshold register and the broadcast
+       relay and is at the tiles in ``T(k)+4``. Slot ``k``'s ``feed_start``
+       is in ``T(k)+6`` and slot ``k-1``'s in ``T(k)-10``.
+     - confirmed, slot ``k`` is the first slot sliced with the new setting
+     - No change (plan, section Settings).
+     - The ``settings`` run, to be run. Writes in phase 14 and in phase 15
+       are not among the planned cases.
+   * - X12
+     - A report is in the merge register at ``T(k)+17+m+D``, so ``f0`` is in
+       phase ``(15+D) mod 4``. Slot ``4a+b`` reports at
+       ``16b + 4(a mod 4)`` plus a constant, mod 64, which differs for 16
+       slots in a row. Slots ``k`` and ``k+16`` share it, 256 cycles apart,
+       while one slot's reports span 192 cycles.
+     - confirmed, ``f0`` in phase 3 mod 4 for ``D`` = 12 and 16
+     - No change beyond the frame phase (plan, section Adaptation).
+     - The adaptation unit's assertion ``one_report_per_frame`` through the
+       ``workload`` run and the new re-arm cases. To be run.
+   * - X13
+     - With ``r = 0`` at ``T(k)+255``, word 0 is written at ``T(k)+64``
+       (``r = 1``, wait 4) and word 13 at ``T(k)+268`` (``r = 13``, wait 0).
+       The record of ``k mod 32`` is written at ``T(k)+64``, used for the
+       window from ``T(k)+258`` and overwritten by slot ``k+32`` at
+       ``T(k)+576``.
+     - confirmed, the output buffer's tables are unchanged
+     - No change (plan, section Output buffer).
+     - The ``workload`` run with the output buffer's assertion
+       ``word_in_write_phase``. To be run. No assertion checks that the
+       write and the read of a cycle go to opposite banks.
+   * - X14
+     - The last accepted slot ``S-1`` has its last report in the merge
+       register at ``T(S-1)+249`` and its last beat at ``T(S-1)+273``. The
+       earliest new phase 0, with X2's resolution, is ``T(S-1)+306``.
+     - confirmed, 33 cycles to spare (29 for ``D`` = 16)
+     - The drain stays 18 slots (plan, section Re-arming).
+     - The new re-arm case of X2 with the sop at the earliest arm. To be
+       run.
+   * - X15
+     - The core leaves reset in cycle ``c0``. A sop on the ports in ``c0``
+       arms the grid with phase 0 in ``c0+2``, and one in ``c0-1`` meets the
+       port register in reset and is lost. Reset released in mid-segment
+       leaves no sop, so nothing is stored or counted until the next sop. A
+       sop during a drain clears the flag of the slot it falls in and does
+       not move the phase.
+     - confirmed
+     - No change beyond the wording of the plan's Resets section.
+     - The ``core_reset``, ``test_mode_core_reset`` and ``framing`` runs. To
+       be run.

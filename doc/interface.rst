@@ -32,6 +32,24 @@ port                     dir    bits  clock     use
 ``scan_out``             out    20              chain outputs
 =======================  =====  ====  ========  ===============================================
 
+Timing at the top ports, for slot ``k``:
+
+====================================================  ==================
+event                                                 cycle
+====================================================  ==================
+word ``j`` of the segment on ``sample_*``             ``T(k)+j``
+beat ``b`` of the slot's decisions                    ``T(k)+258+b``
+the slot, if dropped with traffic, in ``DROP_COUNT``  from ``T(k)+19``
+====================================================  ==================
+
+The latency ``L = 246 + D`` is the same for every segment, 258 cycles for
+the build's survivor depth of 12 (262 for 16). A ``sample_sop`` with
+``sample_valid`` in cycle ``c`` starts slot 0 of a new grid if the grid is
+unarmed in ``c+1``, or its drain ends with ``c+1``, and the core is out of
+reset in ``c`` and ``c+1``. So a ``sample_sop`` in the first cycle after core reset arms
+the grid, one in the last cycle of reset is lost, and the first segment sent
+on the old phase after a drain is taken as the new slot 0.
+
 Tile ports
 ==========
 
@@ -106,6 +124,12 @@ Request data bits 31:28 are ignored by every register. A write of
 ``TABLE_ENTRY`` is refused when either enable is 1 as the request reaches the
 core.
 
+``DROP_COUNT`` counts a dropped slot from the cycle given under Top ports.
+A write clears it, and a drop counted in the same core cycle as the clear
+leaves it at 1, so no drop is lost to a clear. ``STATUS``, ``CHANGE_SLOT``
+and ``DROP_COUNT`` are read at the east end of the core, where the ring node
+is.
+
 Reset values: ``CONTROL`` 0, ``THRESHOLDS`` ``0x00200060`` (32, 0, -32),
 ``CHANGE_SLOT`` 0, ``DROP_COUNT`` 0, ``TABLE_INDEX`` 0. Reads of ``CONTROL``
 and ``THRESHOLDS`` return the staged values. Unused bits read 0 and are
@@ -132,10 +156,16 @@ adaptation enable during the table load                staged and effective, but
 broadcast against the engines' reads                   a select stage in the broadcast's use cycle or later
                                                        reads the new entry, an earlier one the old
 two reports in one frame                               cannot occur; an assertion fails if it does
-setting written with segments in flight               takes effect at the next slot boundary; slots before
+setting written with segments in flight                takes effect at the next slot boundary; slots before
                                                        it keep the old thresholds, frames before it the old
                                                        enable
 re-arm with segments in flight                         accepted segments leave normally; 18 slots drained
+re-arm pending at a boundary at which the grid arms    re-arm ignored; its request and ``STATUS`` bit 4
+                                                       clear; a setting staged for that boundary applies
+                                                       from slot 0; ``CHANGE_SLOT`` records the held count
+first segment on the old phase after a drain           taken as slot 0 of the new grid; nothing lost
+re-arm or core reset with old slots' windows due       no window opens before that of the new slot 0
+``DROP_COUNT`` write in the core cycle of a drop       count is 1 afterwards
 framing error (valid loss, second or off-grid start)   slot dropped and counted; other slots unaffected
 core reset during a ring transfer                      error reply; handshake back to idle
 ring reset during a ring transfer                      transfer dropped without a reply; core side idle; a

@@ -28,30 +28,36 @@ Cycle numbering
 
 Every schedule below is written against the slot that it serves. ``T(k)`` is
 the cycle in which the first 16 samples of slot ``k`` are on the
-``sample_*`` ports, and they are captured by the port register at the end of
-that cycle. A figure such as "``T(k)+6+n``" names the cycle in which a
-register's input is computed, and the register holds the result from the next
-cycle on. The top keeps a phase counter ``phase`` (0 to 15) that is 0 in cycle
-``T(k)+1`` of every slot, the cycle in which word 0 of the slot is at the port
-register's output.
+``sample_*`` ports. They are captured by the port register at the end of that
+cycle, and by the grid register behind it one cycle later. A figure such as
+"``T(k)+8+n``" names the cycle in which a register's input is computed, and
+the register holds the result from the next cycle on. The top keeps a phase
+counter ``phase`` (0 to 15) that is 0 in cycle ``T(k)+2`` of every slot, the
+cycle in which word 0 of the slot is at the grid register's output. The grid's
+counters are kept twice, at the west and the east end of the die, and both
+copies show the same values in every cycle (see `Cross-die relays`_).
 
 Segment grid
 ------------
 
 A segment is 16 consecutive cycles with ``sample_valid`` high and
 ``sample_sop`` in the first. Word ``j`` of a segment (samples ``16j`` to
-``16j+15``, sample ``i`` in ``sample_data[7i+6:7i]``) arrives in cycle
-``T(k)+j``.
+``16j+15``, sample ``i`` in ``sample_data[7i+6:7i]``) is on the ports in
+cycle ``T(k)+j``, in the port register in ``T(k)+1+j`` and in the grid
+register in ``T(k)+2+j``, which is phase ``j``.
 
-After core reset the grid is *unarmed*. The first cycle in which the port
-register holds ``sample_valid`` and ``sample_sop`` together arms the grid.
-That cycle gets phase 0, and its slot gets slot number 0. The 16-bit slot
-counter then counts up in every cycle with phase 0, and wraps. While the grid
-is unarmed the slot counter holds its value (0 after reset). Slot ``k``
-belongs to engine ``k mod 16``. While the grid is unarmed, the phase counter
-runs freely from reset and nothing on the sample ports is stored or counted.
+After core reset the grid is *unarmed*. It arms in a cycle in which the port
+register holds ``sample_valid`` and ``sample_sop`` together and the grid would
+be unarmed in the next cycle. That is any unarmed cycle, and also the last
+cycle of a drain (see `Re-arming`_). The next cycle, in which the grid
+register holds the start, gets phase 0, and its slot gets slot number 0. The
+16-bit slot counter then counts up in every cycle with phase 0, and wraps.
+While the grid is unarmed the slot counter holds its value (0 after reset).
+Slot ``k`` belongs to engine ``k mod 16``. While the grid is unarmed, the
+phase counter runs freely from reset and nothing on the sample ports is
+stored or counted.
 
-Each slot has a segment flag, evaluated on the port register's output:
+Each slot has a segment flag, evaluated on the grid register's output:
 
 * in phase 0 the flag is set when ``sample_valid`` and ``sample_sop`` are
   both high, and cleared otherwise;
@@ -59,65 +65,86 @@ Each slot has a segment flag, evaluated on the port register's output:
   ``sample_sop`` is high (a valid loss, a second start, or an off-grid start,
   which all clear the flag of the slot that they fall in).
 
-The flag is final in phase 15, in cycle ``T(k)+16``. A slot with its flag
-set is *kept*. A slot that is not kept is dropped: its engine neither reports
-nor writes words, and ``decision_valid`` stays low in its output window. A
-dropped slot in which ``sample_valid`` was high in at least one cycle
-increments the saturating 16-bit drop counter (register ``DROP_COUNT``). An
-idle slot, with ``sample_valid`` low throughout, is dropped without being
-counted. An off-grid ``sample_sop`` never moves the phase while the grid is
-armed.
+The flag is final in phase 15, in cycle ``T(k)+17``. A slot with its flag
+set is *kept*. A slot that is not kept is dropped. Its engine neither reports
+nor writes words, and ``decision_valid`` stays low in its output window. The
+keep decision is made at the west end. A dropped slot in which
+``sample_valid`` was high in at least one cycle sends a one-cycle pulse,
+registered after its phase 15, to the saturating 16-bit drop counter at the
+east end (register ``DROP_COUNT``), which includes slot ``k`` from cycle
+``T(k)+19``. An idle slot, with ``sample_valid`` low throughout, is dropped
+without being counted. An off-grid ``sample_sop`` never moves the phase
+while the grid is armed.
 
 Re-arming
 ---------
 
 A write of 1 to ``CONTROL.rearm`` asks for a new phase. It is staged like the
-other settings and takes effect at the next slot boundary, slot ``S``. A
-re-arm that takes effect while the grid is draining or unarmed is ignored. From
-there the grid *drains* for 18 slots: the phase keeps running, slots ``S`` to
-``S+17`` are dropped and counted as above, and the segments accepted before
-``S`` finish normally and leave at their constant latency. At the boundary of
-slot ``S+18`` the grid becomes unarmed, and the next ``sample_sop`` sets a new
-phase and restarts the slot counter at 0. The drain is 288 cycles, longer than
-the 271 cycles that the last accepted segment needs until its last beat has
-left (latency 255 plus 16 beats), and longer than the last report of that
-segment. So no schedule of an accepted segment is cut by the new phase.
+other settings and takes effect at the next slot boundary, the start of slot
+``S``. The re-arm is decided at the east end, from the ring's request and the
+east copy of the counters, and is ignored if the grid is draining or unarmed
+at that boundary. The request is cleared either way. From there the grid
+*drains* for 18 slots. The phase keeps running, slots ``S`` to ``S+17`` are
+dropped and counted as above, and the segments accepted before ``S`` finish
+normally and leave at their constant latency.
+
+The drain ends with the phase-15 cycle of slot ``S+17``, ``T(S+18)+1``, and
+the grid is unarmed from ``T(S+18)+2``. Since the arm is also decided in the
+last cycle of a drain, a ``sample_sop`` sent on the old phase in ``T(S+18)``
+arms the grid at once. That segment becomes slot 0 of the new grid, with
+phase 0 in ``T(S+18)+2`` and its first decision on the port in
+``T(S+18)+258``, so a distributor that keeps its phase loses no segment. With
+traffic in every drained slot, ``DROP_COUNT`` rises by exactly 18.
+
+No schedule of an accepted segment is cut by the new phase. The last accepted
+slot, ``S-1``, has its last report in the merge register in ``T(S-1)+249``
+(symbol 220), used by the tiles from ``T(S-1)+256``, and its last beat leaves
+in ``T(S-1)+273``. The earliest new phase 0 is ``T(S+18)+2``, which is
+``T(S-1)+306``, 33 cycles after that beat (29 for ``D`` = 16).
+
+If the grid is unarmed and arms in the boundary cycle at which a re-arm would
+take effect, the re-arm is ignored, because the grid is unarmed in that cycle.
+The request and ``STATUS`` bit 4 (change pending) clear, and a setting staged
+for the same boundary takes effect there (see `Settings`_). The grid can never
+arm and re-arm in the same cycle, since an arm needs a grid that is unarmed or
+ending its drain and a re-arm needs an armed grid that is not draining.
 
 Input buffer
 ------------
 
 Four ``fakeram_256x64`` macros form two banks of 128 bits, of which 112 are
 used. Word ``j`` of slot ``k`` is written to bank ``j mod 2`` at address
-``{k mod 32, j div 2}`` (5 + 3 bits) in cycle ``T(k)+1+j``, that is in
-phase ``j``, whenever the port register holds ``sample_valid`` while the grid
+``{k mod 32, j div 2}`` (5 + 3 bits) in cycle ``T(k)+2+j``, that is in
+phase ``j``, whenever the grid register holds ``sample_valid`` while the grid
 is armed or draining.
 
 The buffer does one write and one read in every cycle, always in opposite
-banks. The read in phase ``p`` of the window that starts in cycle ``T(W)+1``
+banks. The read in phase ``p`` of the window that starts in cycle ``T(W)+2``
 is given by this table, in which ``k`` is the slot read and ``j`` its word:
 
-======  ==========  ======  =========================================
-phase   word ``j``  bank    slot ``k``
-======  ==========  ======  =========================================
-0       15          1       ``W-15``
-1       0           0       ``W``
-2..14   ``p-1``     ``(p-1) mod 2``   ``W-p+2``
-15      14          0       ``W-13``
-======  ==========  ======  =========================================
+======  ==========  ===============  ==============
+phase   word ``j``  bank             slot ``k``
+======  ==========  ===============  ==============
+0       15          1                ``W-15``
+1       0           0                ``W``
+2..14   ``p-1``     ``(p-1) mod 2``  ``W-p+2``
+15      14          0                ``W-13``
+======  ==========  ===============  ==============
 
 So word 0 of the newest slot is read in the cycle after it is written
-(``T(k)+2``), word ``j`` from 1 to 13 in cycle ``T(k)+16(j-1)+j+2``,
-word 14 in ``T(k)+224`` and word 15 in ``T(k)+241``. The read data are held
-in the feed register beside the macros and driven to all tiles on one 112-bit
-feed bus, with one strobe for each of the 16 engines. A word read in cycle
-``R`` is at the tile's west edge in cycle ``R+2``.
+(``T(k)+3``), word ``j`` from 1 to 13 in cycle ``T(k)+16(j-1)+j+3``,
+word 14 in ``T(k)+225`` and word 15 in ``T(k)+242``. The read data are held
+in the feed register beside the macros, pass the feed relay near the middle
+of the die and reach all tiles on one 112-bit feed bus, with one strobe for
+each of the 16 engines. A word read in cycle ``R`` is at the tile's west edge
+in cycle ``R+3``.
 
 Feed strobes
 ------------
 
 Each tile has four two-bit strobe inputs, one bit for each of its engines
 (engine ``2t`` is bit 0 of tile ``t``, engine ``2t+1`` bit 1). Times are
-given at the tile's west edge, where ``S(k) = T(k)+4`` is the cycle in which
+given at the tile's west edge, where ``S(k) = T(k)+6`` is the cycle in which
 word 0 of slot ``k`` is there:
 
 ``feed_start``
@@ -175,13 +202,13 @@ The engine decodes one symbol a cycle. For symbol ``n`` (0 to 255) of slot
 =====================  =================  ==========================================
 stage                  cycle              work
 =====================  =================  ==========================================
-word register          ``T(k)+5``         word 0 loaded; words 1 to 15 follow
-select                 ``T(k)+6+n``       ``y`` from the word; slicer; 16 entries
-branch metric 1        ``T(k)+7+n``       ``d = y - mean``; ``d*d``
-branch metric 2        ``T(k)+8+n``       shift, bias, saturate
-add-compare-select     ``T(k)+9+n``       path metrics and four decisions
-register exchange      ``T(k)+10+n``      survivors after symbol ``n``; best state
-decision               ``T(k)+11+n``      decision of symbol ``n-D+1``
+word register          ``T(k)+7``         word 0 loaded; words 1 to 15 follow
+select                 ``T(k)+8+n``       ``y`` from the word; slicer; 16 entries
+branch metric 1        ``T(k)+9+n``       ``d = y - mean``; ``d*d``
+branch metric 2        ``T(k)+10+n``      shift, bias, saturate
+add-compare-select     ``T(k)+11+n``      path metrics and four decisions
+register exchange      ``T(k)+12+n``      survivors after symbol ``n``; best state
+decision               ``T(k)+13+n``      decision of symbol ``n-D+1``
 =====================  =================  ==========================================
 
 ``D`` is ``SURVIVOR_DEPTH`` (12 to 16; the build uses 12, which brings
@@ -227,8 +254,8 @@ starts.
 
 **Words.** Payload decisions (symbols 16 to 239) are packed 16 to a 32-bit
 word, symbol ``16+16w+i`` in bits ``[2i+1:2i]`` of word ``w`` (0 to 13). Word
-``w`` is complete in cycle ``T(k)+42+D+16w``. The engine drives it to the
-tile's output register in cycle ``T(k)+43+D+16w+d(w)``, where the wait
+``w`` is complete in cycle ``T(k)+44+D+16w``. The engine drives it to the
+tile's output register in cycle ``T(k)+45+D+16w+d(w)``, where the wait
 ``d(w)`` is given by the output buffer's write table, so the word is at the
 tile's east edge one cycle later. The engine's words carry the keep flag of
 the segment that they belong to, and only kept words are driven with
@@ -248,8 +275,9 @@ symbol ``m``. The symbol reported is marked by ``feed_mark``:
    m(k, i) = 16 + 64 i + 4 ((k div 4) mod 4),    i = 0 .. 3
 
 so each slot reports four payload symbols between 16 and 220. The report is
-at the tile's east edge in cycle ``T(k)+13+m+D`` and in the top's merge
-register in cycle ``T(k)+14+m+D``. With the stagger above, the 16 engines in
+at the tile's east edge in cycle ``T(k)+15+m+D``, in the tile's decision relay
+in ``T(k)+16+m+D`` and in the top's merge register in ``T(k)+17+m+D``. With
+the stagger above, the 16 engines in
 flight report in 16 different four-cycle frames of every 64 cycles. At most
 one report reaches the adaptation unit in a frame, and an assertion in the top
 checks it.
@@ -259,8 +287,9 @@ Output buffer
 
 Two ``fakeram7_256x32`` macros are the two banks of the decision buffer, word
 ``w`` of slot ``k`` in bank ``w mod 2`` at address ``{k mod 32, w div 2}``.
-The tiles' outputs are merged with an OR into the merge register, and word
-``w`` is written from it in cycle ``T(k)+45+D+16w+d(w)``. A fixed table,
+Each tile's outputs pass a decision relay of their own and are then merged
+with an OR into the merge register at the east end. Word ``w`` is written
+from it in cycle ``T(k)+48+D+16w+d(w)``. A fixed table,
 counted in the *output phase* ``r`` (0 in cycle ``T(k)+L-3`` of every slot,
 where ``L`` is the latency below), places the 14 writes and the 14 reads of
 each 16-cycle window in opposite banks:
@@ -308,14 +337,18 @@ upper half and moves the old upper half down. Beat ``b`` is
 in beat 0, and ``decision_data`` is 0 whenever ``decision_valid`` is low. The
 top records, for each ``k mod 32``, that word 0 of the slot was written with
 ``dec_word_valid``, and takes ``decision_valid`` for the slot's window from
-that record.
+that record. The 32 records are cleared by the core reset and at every arm,
+and the lookups of the arming cycle are masked. Without that, a record left
+from before a re-arm or a reset would open the window of a slot numbered
+below 0 in the new grid and send 16 beats of old data as valid. After an arm,
+no window opens before that of the new slot 0.
 
 Adaptation
 ----------
 
 The adaptation unit works in four-cycle frames ``f0`` to ``f3``, where
 ``f0`` is a cycle in which a report can be in the merge register (phase
-``(13+16+D) mod 4``, phase 1 mod 4 for ``D`` = 12 or 16). The 64x28 table
+``(15+16+D) mod 4``, phase 3 mod 4 for ``D`` = 12 or 16). The 64x28 table
 (``fakeram7_64x28``) holds for each index ``{mean_q[13:0], var_q[13:0]}``:
 the mean in two's complement and the variance unsigned, both with 6
 fractional bits. A frame updates when the merge register holds a report in
@@ -329,7 +362,8 @@ f0     table read of the report's index
 f1     ``|e|`` with ``e = y - (mean_q >>> 6)``; the variance's decay term
 f2     ``e*e``; new mean; new variance at full width
 f3     saturation; table write; conversion to the tile entry
-f4     broadcast register at the tiles' north edges
+f4     broadcast register holds the entry
+f5     broadcast relay holds the entry, at the tiles' north edges
 =====  ===================================================================
 
 With ``y`` the reported sample::
@@ -356,8 +390,11 @@ which is the natural log of the variance in metric units, from 0 to 5. The
 nominal entry (mean ``64 L``, variance 1,024) converts to the tile's reset
 value.
 
-The broadcast register is at the tiles' north edges in ``f4``, and the new
-entry is used by select stages from ``f0+6`` on. The next frame reads the
+The new entry is at the tiles' north edges in ``f5`` and is used by select
+stages from ``f0+7`` on. For the engine whose report started the frame
+(symbol ``m`` of slot ``k``, with ``f0 = T(k)+17+m+D``) that is its select
+stage of symbol ``16+m+D``. The output is bit-exact to the model, so the
+model must take the update at the same select stage. The next frame reads the
 table in ``f0+4``, after the write, so a second report on the same pattern
 reads the first one's result and no bypass is needed.
 
@@ -369,7 +406,8 @@ since the tiles reset to the same values.
 
 **Ring slot.** The ring's table accesses use cycle ``f1`` of a frame. A read
 there returns the table after the writes of all earlier frames. A ring write
-there writes the table and loads the broadcast register in the same cycle.
+there writes the table and loads the broadcast register in the same cycle,
+so the entry is at the tiles' north edges in ``f1+2`` and used from ``f1+4``.
 Ring writes to the table are accepted only while adaptation is off (both the
 ``CONTROL.adapt`` bit and the effective enable are 0), so a ring write and a
 frame's write never meet.
@@ -380,14 +418,18 @@ Settings
 Ring writes of ``CONTROL`` and ``THRESHOLDS`` are staged in the core and take
 effect at the next slot boundary, the end of a cycle in phase 15. A write made
 in a phase-15 cycle waits for the following boundary. Every such write counts
-as a change, a write of the same value too. The
-effective enable then applies to frames whose ``f0`` is in or after the new
-slot's first cycle, and the effective thresholds go to the tiles on
-``tbl_thresh``, so that the slot ``S`` that starts there is the first sliced
-with them. ``CHANGE_SLOT`` records the slot number ``S`` of the last boundary
-at which a staged write took effect. The staging applies while the grid is
-unarmed too, at the free-running phase, and ``CHANGE_SLOT`` then records the
-held slot count.
+as a change, a write of the same value too. The boundary before slot ``S``
+is the end of ``T(S)+1``. The effective enable then applies to frames whose
+``f0`` is in or after the new slot's first cycle, ``T(S)+2``. The effective
+thresholds pass the top's threshold register and the broadcast relay and are
+on the tiles' ``tbl_thresh`` from ``T(S)+4``. Slot ``S`` has its
+``feed_start`` in ``T(S)+6`` and slot ``S-1`` in ``T(S)-10``, so slot ``S``
+is the first slot sliced with them. ``CHANGE_SLOT`` records the slot number
+``S`` of the last boundary at which a staged write took effect. The staging
+applies while the grid is unarmed too, at the free-running phase, and
+``CHANGE_SLOT`` then records the held slot count. If the grid arms at a
+boundary at which a staged write takes effect, slot 0 of the new grid is the
+first slot with the new setting, and ``CHANGE_SLOT`` records the held count.
 
 Ring
 ----
@@ -421,6 +463,103 @@ stable while it is open. The node takes a request only when its handshake is
 idle, and sends the reply when the handshake has returned to idle, so a reply
 that leaves the node means that the node can take the next request.
 
+Cross-die relays
+================
+
+The port register and the input SRAMs are at the west end of a die about
+546 um wide, and the output buffer, the adaptation unit and the ring node at
+the east end. In the routed top before the relays, several groups of
+one-cycle paths ran from one end to the other. The grid's counters to the
+feed strobes missed the clock by 113.6 ps (top-r1), and the feed bus to the
+far tiles by 188.1 ps for the top alone (top-r3) and 459.2 ps in flat timing
+(flat-r1). The tiles' outputs to the merge register, and the broadcast bus in
+the other direction, covered the same distance. We now cut every path
+between the ends with one register stage and keep a copy of the grid's
+counters at each end.
+
+Two copies of the counters
+--------------------------
+
+The phase counter, the slot counter, the armed and draining flags and the
+drain counter exist at both ends. The west copy drives the input buffer, the
+feed strobes and the keep decision. The east copy drives the output buffer
+and gearbox, the adaptation frames and the ring node (slot boundary,
+``STATUS`` and ``CHANGE_SLOT``). Each event is decided once, at the end that
+holds its inputs:
+
+* The arm is decided at the west end from the port register and the west
+  copy. It is registered there for the west copy and in the arm relay for the
+  east copy.
+* The re-arm is decided at the east end from the ring's request and the east
+  copy. It is registered there for the east copy and in the re-arm relay for
+  the west copy.
+
+Both registers of an event are loaded at the same edge. In the cycle in which
+they hold it, each copy shows the event over the value of its own counters
+(phase 0, slot 0 and armed for an arm, draining with a drain count of 0 for a
+re-arm), and from the next cycle its counters carry on from there. So both
+copies show the same values in every cycle and neither lags. The assertion
+``grid_copies_agree`` in the top compares phase, slot, armed, arm event and
+draining of the two copies in every cycle. It is off while ``test_mode`` is
+high or the core is in reset.
+
+The drop counter sits at the east end, where the ring node reads and clears
+it. The west end sends it a registered pulse for every slot dropped with
+traffic, so ``DROP_COUNT`` sees a drop one cycle later than a counter at the
+west end would. A pulse in the cycle of a clear leaves the count at 1. No
+register read by the ring crosses the die.
+
+Relays
+------
+
+=========================  =====================  ======================  =====  ===============
+register                   from                   to                      bits   reset
+=========================  =====================  ======================  =====  ===============
+arm relay                  arm decision, west     east copy               1      yes
+re-arm relay               re-arm decision, east  west copy               1      yes
+drop pulse                 keep decision, west    drop counter, east      1      yes
+feed relay                 feed register          every tile, west edge   176    strobes only
+decision relay, per tile   tile's east edge       OR in the merge         47     valid bits only
+                                                  register
+broadcast relay            broadcast and          every tile, north edge  46     ``tbl_write``,
+                           threshold registers                                   thresholds
+=========================  =====================  ======================  =====  ===============
+
+The feed relay holds ``feed_data`` (112 bits) and the four strobes of all 16
+engines, and is one stage for all tiles. The broadcast relay holds
+``tbl_write``, ``tbl_index``, ``tbl_entry`` and ``tbl_thresh``, and every tile
+takes it in the same cycle. The thresholds reset to their reset values and the
+other control bits to 0.
+
+Each relay is meant to sit near the middle of its span. With the tiles'
+west edges between 57 and 404 um and their east edges between 163 and
+510 um (see `Floorplan`_), that gives these longest one-cycle wires:
+
+* the feed relay, near x = 230 um in the row channel, about 180 um from the
+  feed register and about 175 um from the farthest tile;
+* the decision relay of a west-column tile, halfway between the tile's east
+  edge and the merge register, about 180 um from each, and less for the
+  other columns;
+* the broadcast relay, near the middle of the row channel, about 240 um from
+  the adaptation unit and from the farthest tile;
+* the arm, re-arm and drop relays, near the middle, about 250 um from each
+  end.
+
+None of these is much more than half of the 546 um die. The flow holds none
+of these registers in place, because regions at the top stopped the placer
+before (top-p1: DPL-0036 and GPL-0305). A wire-length placer has no reason to
+put a relay in the middle. The feed relay's output net is as long wherever
+it sits between its loads, and its input net is shortest next to the west
+column. The top's placement run must therefore report where each relay
+lands, and a relay left at an end needs a placement guide.
+
+The row channel is 9.72 um high (top-p1), which gives about 600 horizontal
+tracks on M2, M4 and M6. Just west of the feed relay it carries the feed bus
+twice (176 wires in from the feed register and 144 back out to the two west
+columns), the outputs of the two west-column tiles (94) and the broadcast
+(46), about 460 signal wires besides the clock trunk and the scan chains.
+That margin is thin. No global route of the top with the relays has been run.
+
 Resets
 ======
 
@@ -430,12 +569,19 @@ their own domain. All other flip-flops reset synchronously or not at all,
 because the kit's scan flops have no asynchronous reset.
 
 **Core reset.** The core leaves reset at the second rising edge of ``clk``
-after ``rst_n`` rises. A ``sample_sop`` in the port register's first cycle
-after that arms the grid. In reset the grid is unarmed, the tiles' files take
-the nominal table, the settings take their reset values, the counters clear,
-``decision_valid`` is low and no decision or report is in flight. The table
-load runs in the 64 cycles after the core leaves reset. The ring side sees
-the core reset through a synchronizer: a request that meets a core in reset,
+after ``rst_n`` rises. A ``sample_sop`` on the ports in the first cycle after
+that is in the port register in the second and arms the grid, so that first
+cycle is ``T(0)``. A ``sample_sop`` one cycle earlier meets the port register
+in reset and is lost. In reset the grid is unarmed, the tiles' files take the
+nominal table, the settings take their reset values, both copies of the
+counters, the drop counter and the 32 word-0 records clear,
+``decision_valid`` is low and no decision or report is in flight. The port
+register's valid and sop, both copies of the counters, the event registers
+and the control bits of every relay take the core reset directly, at the same
+register depth, so the two copies leave reset in the same cycle. The data
+bits of the relays are not reset. The table load runs in the 64 cycles after
+the core leaves reset. The ring side sees the core reset through a
+synchronizer: a request that meets a core in reset,
 or whose transfer is open when the core reset arrives, is answered with an
 error reply, and the handshake returns to idle.
 
@@ -461,7 +607,10 @@ mode       use
 
 Every flip-flop is a scan flop except the stages of the synchronizers (the
 core and ring reset synchronizers, the two cross-domain reset synchronizers
-and the two handshake synchronizers). In ``test_mode`` the reset
+and the two handshake synchronizers). The port register, the relays, the
+event registers and the east copy of the grid's counters join the core chains
+(16 to 18) in placement order. A scan load leaves the two copies of the counters unequal, so a core
+reset must follow it before functional operation. In ``test_mode`` the reset
 synchronizers are bypassed, so the resets come straight from their pins. Each
 clock domain has its own chains, so no lockup latch is needed. Clock gates
 are ICG cells behind a wrapper, opened by ``test_mode``, and every gate's
@@ -473,65 +622,92 @@ Latency
 
 Counting each register from the cycle in which the first sample of a segment
 is on the port (cycle 0), the first decision of the segment is on the port
-in cycle 255, and the latency is ``L = 243 + D``, 255 for ``D`` = 12 (259 for
+in cycle 258, and the latency is ``L = 246 + D``, 258 for ``D`` = 12 (262 for
 16).
 
-=========================================  ============
-register                                   end of cycle
-=========================================  ============
-port register, word 0                      0
-buffer write                               1
-buffer read                                2
-feed register beside the macros            3
-tile edge register                         4
-engine word register, symbol 0             5
-select                                     6
-branch metrics, two stages                 8
-add-compare-select, symbol 0               9
-add-compare-select, symbol 239             248
-exchange, symbol 250 (``238+D``)           260
-best-state select and decision, symbol 239 261
-word 13 packed                             262
-tile output register                       263
-top merge register                         264
-buffer write, word 13                      265
-buffer read, word 13                       266
-gearbox register                           267
-output register, beat 14                   268
-beat 14 on the port                        269
-beat 0 on the port                         255
-=========================================  ============
+============================================  ============
+register                                      end of cycle
+============================================  ============
+port register, word 0                         0
+grid register                                 1
+buffer write                                  2
+buffer read                                   3
+feed register beside the macros               4
+feed relay                                    5
+tile edge register                            6
+engine word register, symbol 0                7
+select                                        8
+branch metrics, two stages                    10
+add-compare-select, symbol 0                  11
+add-compare-select, symbol 239                250
+exchange, symbol 250 (``238+D``)              262
+best-state select and decision, symbol 239    263
+word 13 packed                                264
+tile output register                          265
+decision relay                                266
+top merge register                            267
+buffer write, word 13                         268
+buffer read, word 13                          269
+gearbox register                              270
+output register, beat 14                      271
+beat 14 on the port                           272
+beat 0 on the port                            258
+============================================  ============
 
-Beat 14 needs word 13 and is on the port in cycle ``L+14`` = 269, so
-``L`` = 255. The requirement is a constant of at most 280, which leaves 25
-cycles for later pipelining.
+Beat 14 needs word 13 and is on the port in cycle ``L+14`` = 272, so
+``L`` = 258. Every stage has a fixed length and the waits ``d(w)`` are fixed
+by the write table, so ``L`` is the same for every segment, after a re-arm
+too. The requirement is a constant of at most 280, which leaves 22 cycles for
+later pipelining.
 
 Floorplan
 =========
 
 The tile is the only hardened partition. Its outline follows from its
-synthesized cell area at the starting utilization of 58%, near 74 x 74 um
-for the estimated 25,000 cells. The two engines sit one above the other, each
-flowing from west to east, and the statistics file and the slicer lie in the
-band between them, where both engines read them. The tile routes on M1 to
-M6. Its pins keep to their edges: ``feed_*`` on the west, ``dec_*`` on the
-east, and ``tbl_*``, ``clk``, ``rst_n`` and the scan ports on the north. The
-west and east pins are grouped towards the north end of their edges.
+synthesized cell area at the starting utilization of 58%, with the width 1.11
+times the height. The tile synthesized at depth 12 has 5,616.8 um2 of cells
+(record Cell counts and the survivor depth), which gives a core of 103.68 x
+93.96 um on the row and site grid and a die of 105.84 x 96.12 um, about the
+area of the square 101.52 um die of tile-p3 to tile-s3. We make the tile
+wider than tall so that the top comes near 2.5:1. The reshaped tile has not
+been placed or routed yet. The tile routes on M1 to M6. Its pins keep to
+their edges: ``feed_*`` on the west, ``dec_*`` on the east, and ``tbl_*``,
+``clk``, ``rst_n`` and the scan and test pins on the north. The west and east
+pins are grouped towards the north end of their edges.
 
-The top is a rectangle of about 2.5:1, near 440 x 176 um. The tiles sit in
-two rows of four, with channels of at most 10 um between them. The bottom
-row is placed R0 and the top row MX, so every tile's north edge faces the
-channel between the rows, and its west inputs and east outputs sit near that
-channel. The channel carries the feed bus east, the merged decision and
-report buses east, the broadcast bus west, the clock trunk and the scan
-chains. Nothing horizontal is routed over the tiles, since they use up to M6
-and the top's only other signal layer, M7, runs vertically.
+The engines are not placed by hand. Regions that split the core into a north
+and a south engine stopped global placement (GPL-0301, record Tile
+placement), because a region keeps its area for its own members and left the
+statistics file, the edge registers and the repair buffers no room. So the
+placement of the engines is left to the placer, which keeps each engine's
+cells together around its own reads of the statistics file. In tile-p3 each
+engine's branch metrics lie on the west side and its add-compare-select on
+the east side near the decision pins, with the statistics file in two patches
+near the middle of the core.
+
+The top is a rectangle of about 546 x 219 um, near 2.5:1. With top-p1's end
+columns (57.024 um at the west and 36.288 um at the east), margins of 8.64 um
+and channels of 9.936 and 9.72 um, it is 57.024 + 4 x 105.84 + 3 x 9.936 +
+36.288 = 546.48 um wide and 2 x 8.64 + 2 x 96.12 + 9.72 = 219.24 um high. The
+top's 119,810 um2 and the tile's 10,173 um2 are within the die-area limits of
+123,000 um2 and 10,400 um2. The tiles sit in two rows of four, with channels
+of at most 10 um between them. The bottom row is placed R0 and the top row
+MX, so every tile's north edge faces the channel between the rows, and its
+west inputs and east outputs sit near that channel. The channel carries the
+feed bus from the feed register through the feed relay to every tile, each
+tile's outputs through its own decision relay to the merge register at the
+east end, the broadcast bus through its relay, the grid's event relays, the
+clock trunk and the scan chains. Nothing horizontal is routed over the
+tiles, since they use up to M6 and the top's only other signal layer, M7,
+runs vertically.
 
 At the west end the four input macros stand in two columns, north and south
 of the channel's axis, with their pin edges facing a logic column between
-them. The samples enter at mid-height, and the feed register sits at the
-mouth of the channel. At the east end the two output macros face west onto
-the output and adaptation logic, with the 64x28 table beside it, and the
+them. The samples enter at mid-height. The port register, the grid register
+and the west copy of the grid's counters sit in that column, and the feed
+register sits at the mouth of the channel. At the east end the two output
+macros face west onto the output and adaptation logic, with the 64x28 table,
+the east copy of the counters and the drop counter beside it, and the
 decisions leave at mid-height between the macros. The ring node sits in the
 north-east corner under the ring pins, and ``clk``, ``rst_n`` and the scan
 ports are on the south edge.
@@ -552,15 +728,17 @@ and each is bounded by a maximum delay. In ``shift`` both clocks run at
 Timing budgets
 ==============
 
-A top register drives each tile input across up to 330 um of channel, and
-each tile output reaches a top register across the same. The 1,054 ps are
-shared as follows.
+Each tile input is driven by a top register, and each tile output reaches a
+top register, across the channel. These registers are the feed relay, the
+broadcast relay and the tile's own decision relay, and with the relays placed
+as `Cross-die relays`_ describes, none of these wires is longer than about
+250 um. The 1,054 ps are shared as follows.
 
 ================================================  ========
 share                                             ps
 ================================================  ========
 tile side, pin to first register or back          300
-top side, register, wire, OR merge                650
+top side, register and wire                       650
 setup uncertainty                                 30
 clock variation across the levels in flat timing  74
 ================================================  ========
@@ -588,20 +766,43 @@ power, which is above the assumed figure.
 Size
 ====
 
-=================================================  ========
-unit                                               cells
-=================================================  ========
-engine: 16 branch-metric units                     4,500
-engine: add-compare-select, survivors, words       3,000
-tile: two engines                                  15,000
-tile: statistics file, read selects, slicer        3,500
-tile: edge registers, control, buffering           6,500
-top: input and output control, gearbox, merge      4,000
-top: adaptation, ring node, registers, crossings   3,500
-top: repeaters and clock tree                      4,500
-total: eight tiles and the top                     212,000
-=================================================  ========
+The requirement's estimate of about 212,000 cells was made unit by unit, and
+the branch-metric units and the add-compare-select came out far larger than
+their share. Each branch-metric unit keeps its two pipeline stages of
+squares, shifts and biases in flip-flops (582 cells where the estimate
+allowed about 280). The add-compare-select computes the six pairwise
+compares of each state in parallel and keeps five copies of the path-metric
+register to split its fanout, which is what closes the loop at 1,054 ps. The
+measured counts below are from the tile synthesized at depth 12 and the top
+at depth 16 (record Cell counts and the survivor depth), and from the routed
+runs.
 
-The survivor depth moves a tile by about 300 cells between 12 and 16, and is
-set from the first synthesis to bring the tile nearest 25,000 cells. The
-counts measured at each synthesis are kept in the run records.
+=================================================================  ========  ========  ==================
+unit                                                               estimate  measured  run
+=================================================================  ========  ========  ==================
+engine: 16 branch-metric units                                     4,500     9,312     synthesis, D = 12
+engine: add-compare-select, survivors, words                       3,000     10,549    synthesis, D = 12
+tile: two engines                                                  15,000    39,722    synthesis, D = 12
+tile: statistics file, selects, slicer, edge registers, control    10,000    5,968     synthesis, D = 12
+tile, synthesized                                                  25,000    45,690    synthesis, D = 12
+tile, routed                                                       n/a       47,085    tile-r1, tile-s3
+top: own logic, synthesized                                        7,500     5,584     synthesis, D = 16
+top: own cells with repeaters and clock tree                       12,000    12,668    measure-r1
+total: eight tiles and the top                                     212,000   389,348   measure-r1
+=================================================================  ========  ========  ==================
+
+The engine's second row is its add-compare-select (7,433) and the rest of the
+engine (3,116). The tile's fourth row is what is left of the 45,690 cells
+after the two engines. The total of measure-r1 is eight routed tiles of
+47,085 and the top's 12,668. For the same layout top-s2 reports 345,614 logic
+cells, which counts a smaller set of cells. The difference has not been
+broken down.
+
+The relays and the second copy of the counters add about 740 flip-flops to
+the top's own logic (114 in the port register, 176 in the feed relay, 376 in
+the decision relays, 46 in the broadcast relay and 32 in the east copy and
+the event registers), counted from the RTL. The top with the relays has not
+been synthesized yet.
+
+The survivor depth moves a tile by 417 cells between 12 and 16, and is set
+to 12, the setting nearest the estimate.

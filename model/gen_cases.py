@@ -27,6 +27,11 @@ LATE_DELAY, LATE_GAP = 80, 220
 RETRY_DELAY, RETRY_GAP = 300, 400
 TAIL_CYCLES = 400
 
+# An exact request is placed by the bench on its row, which must leave this
+# many rows after the previous request for that request's reply and the
+# bench's alignment of the ring clock.
+EXACT_GAP = 240
+
 FULL_MASK = 0xFFFFFFFF
 STATUS_MASK = 0x1F
 
@@ -88,7 +93,8 @@ class Stimulus:
 
 # ring requests
 class Request:
-    def __init__(self, not_before, kind, address, data=0, retry=False, change=0, select=0):
+    def __init__(self, not_before, kind, address, data=0, retry=False, change=0, select=0,
+                 exact=False):
         self.not_before = not_before
         self.kind = kind
         self.address = address
@@ -96,6 +102,7 @@ class Request:
         self.retry = retry
         self.change = change
         self.select = select
+        self.exact = exact
 
     @property
     def mask(self):
@@ -105,7 +112,7 @@ class Request:
 
     @property
     def flags(self):
-        return int(self.retry) | (self.select << 1)
+        return int(self.retry) | (self.select << 1) | (int(self.exact) << 3)
 
 
 def read(not_before, address, **options):
@@ -467,6 +474,228 @@ def run_ties():
     return stimulus, requests, None
 
 
+# grid edges
+def boundary_after(arm, access):
+    """Boundary cycle at which a setting staged from cycle access takes effect."""
+    return access + (15 - (access - arm)) % 16
+
+
+def phase_cycle(arm, earliest, phase):
+    """First cycle from earliest on in the given phase of the grid armed in cycle arm."""
+    return earliest + (arm + phase - earliest) % 16
+
+
+def first_beat(outputs, start):
+    valid, sop, _ = outputs[start + model.LATENCY]
+    return valid == 1 and sop == 1
+
+
+REARM_DATA = 2
+CLEAR_OFFSETS = (0, 1, -1, 0)
+REARM_ADAPT_DATA = 3
+
+
+def grid_edges_plan():
+    """Rows of the grid case: segment starts, requests and the checks' landmarks."""
+    first = 200
+    arm = first + model.PHASE_ZERO
+    starts = []
+    requests = []
+    epochs = []
+    cursor = first
+
+    def fill(until):
+        nonlocal cursor
+        while cursor <= until:
+            starts.append(cursor)
+            cursor += 16
+
+    # The re-arm is made in the phase given, one row before its access. The
+    # first three drains end with the next segment on the old phase, one cycle
+    # early and one cycle late, and the last two leave the grid unarmed until a
+    # boundary that also takes a staged write.
+    plan = [("on", 13, REARM_DATA, None),
+            ("early", 14, REARM_DATA, None),
+            ("late", 15, REARM_DATA, None),
+            ("gap", 0, REARM_DATA, (model.ADDRESS_CONTROL, REARM_ADAPT_DATA)),
+            ("gap", 5, REARM_ADAPT_DATA, (model.ADDRESS_THRESHOLDS, thresholds_word(-2, 30, 62)))]
+    earliest = arm + 100
+    for variant, phase, data, staged in plan:
+        access = phase_cycle(arm, earliest - 1, phase) + 1
+        requests.append(write(access, model.ADDRESS_CONTROL, data, exact=True))
+        boundary = boundary_after(arm, access)
+        last = boundary + 16 * model.DRAIN_SLOTS
+        epoch = {"variant": variant, "access": access, "boundary": boundary, "last": last,
+                 "old_arm": arm, "staged": None}
+        if variant == "on":
+            fill(last - 1)
+            arm = last + 1
+        elif variant == "early":
+            fill(last - 17)
+            starts.append(last - 2)
+            epoch["lost"] = last - 2
+            cursor = last + 14
+            arm = last + 16
+        elif variant == "late":
+            fill(last - 17)
+            cursor = last
+            arm = last + 2
+        else:
+            fill(last - 17)
+            unarmed_boundary = last + 16
+            while unarmed_boundary - 8 < access + EXACT_GAP:
+                unarmed_boundary += 16
+            address, value = staged
+            epoch["staged"] = unarmed_boundary - 8
+            requests.append(write(unarmed_boundary - 8, address, value, exact=True))
+            cursor = unarmed_boundary - 1
+            arm = unarmed_boundary + 1
+        epoch["arm"] = arm
+        epochs.append(epoch)
+        # 16 rows more after a staged write, for the check that moves it a slot later
+        check = max(arm + 24, requests[-1].not_before + EXACT_GAP + 16)
+        if variant == "gap":
+            address = model.ADDRESS_STATUS if staged[0] == model.ADDRESS_CONTROL else staged[0]
+            requests.append(read(check, address, exact=True))
+            requests.append(read(0, model.ADDRESS_CHANGE_SLOT))
+            earliest = check + LATE_GAP + EXACT_GAP
+        else:
+            requests.append(read(check, model.ADDRESS_DROP_COUNT, exact=True))
+            earliest = check + EXACT_GAP
+
+    fill(arm - model.PHASE_ZERO + 16 * 6)
+
+    # DROP_COUNT clears in the row of a drop pulse, a row before and a row
+    # after, each read back before the next. Every other slot stays idle.
+    traffic = []
+    for delta in CLEAR_OFFSETS:
+        slot = (earliest - delta - arm - 16) // 16 + 1
+        pulse = arm + 16 * slot + 16
+        traffic.append(arm - model.PHASE_ZERO + 16 * slot)
+        requests.append(write(pulse + delta, model.ADDRESS_DROP_COUNT, 0, exact=True))
+        requests.append(read(pulse + delta + EXACT_GAP, model.ADDRESS_DROP_COUNT, exact=True))
+        earliest = pulse + delta + 2 * EXACT_GAP
+    end = earliest
+    requests += [
+        read(end, model.ADDRESS_STATUS),
+        read(0, model.ADDRESS_CONTROL),
+    ]
+    return starts, traffic, requests, epochs, end
+
+
+def run_grid_edges():
+    channel = Channel(1010)
+    starts, traffic, requests, epochs, end = grid_edges_plan()
+    stimulus = Stimulus(end + 100)
+    for start in starts:
+        stimulus.segment(start, channel.segment())
+    for start in traffic:
+        for row in range(start, start + 16):
+            stimulus.set(row, valid=1)
+    for epoch in epochs:
+        if epoch["variant"] == "late":
+            stimulus.set(epoch["last"] - 1, valid=0, sop=0)
+        if epoch["variant"] == "gap":
+            for row in range(epoch["last"] - 1, epoch["arm"] - 2):
+                stimulus.set(row, valid=0, sop=0)
+
+    # The case must show what it is built for, so the model's run is checked here.
+    block, outputs, replies = run_model(stimulus, requests, [], False)
+    arms = [epoch["arm"] for epoch in epochs]
+    if block.arm_log[1:] != arms:
+        raise SystemExit("grid_edges: arms in %s, planned %s" % (block.arm_log[1:], arms))
+    drop_reads = [data for request, (_, data) in zip(requests, replies)
+                  if request.exact and request.kind == model.KIND_READ
+                  and request.address == model.ADDRESS_DROP_COUNT]
+    if drop_reads[:3] != [18, 36, 54]:
+        raise SystemExit("grid_edges: DROP_COUNT reads %s after the drains" % drop_reads[:3])
+    if drop_reads[3:] != [int(delta <= 0) for delta in CLEAR_OFFSETS]:
+        raise SystemExit("grid_edges: DROP_COUNT reads %s after the clears" % drop_reads[3:])
+    if [met for _, met in block.clear_log] != [delta == 0 for delta in CLEAR_OFFSETS]:
+        raise SystemExit("grid_edges: clears meet drop pulses in %s" % block.clear_log)
+    for epoch in epochs:
+        drained = [entry for entry in block.drop_log
+                   if epoch["boundary"] < entry[1] + model.PHASE_ZERO <= epoch["last"]]
+        if len(drained) != model.DRAIN_SLOTS or not all(traffic for _, _, traffic in drained):
+            raise SystemExit("grid_edges: drain ending in row %d drops %d slots"
+                             % (epoch["last"], len(drained)))
+        new_start = epoch["arm"] - model.PHASE_ZERO
+        if (0, new_start) not in block.kept_log or not first_beat(outputs, new_start):
+            raise SystemExit("grid_edges: slot 0 from row %d is not decoded" % new_start)
+        if "lost" in epoch and any(start == epoch["lost"] for _, start in block.kept_log):
+            raise SystemExit("grid_edges: the early segment was taken")
+    changes = dict(block.change_log)
+    for epoch in epochs:
+        if epoch["staged"] is not None and epoch["arm"] - 1 + 1 not in changes:
+            raise SystemExit("grid_edges: no change at the arming boundary %d" % (epoch["arm"] - 1))
+
+    # A staged write one slot late must change the result, or slot 0 does not show it.
+    for epoch in epochs:
+        if epoch["staged"] is None:
+            continue
+        moved = [write(request.not_before + 16, request.address, request.data, exact=True)
+                 if request.exact and request.not_before == epoch["staged"] else request
+                 for request in requests]
+        late_block, late_outputs, _ = run_model(stimulus, moved, [], False)
+        if late_outputs == outputs and late_block.update_log == block.update_log:
+            raise SystemExit("grid_edges: the write staged in row %d shows no effect in slot 0"
+                             % epoch["staged"])
+    return stimulus, requests, None
+
+
+def use_after_frame(use, stimulus, requests):
+    saved = model.BROADCAST_USE_AFTER_FRAME
+    model.BROADCAST_USE_AFTER_FRAME = use
+    try:
+        _, outputs, _ = run_model(stimulus, requests, [], False)
+    finally:
+        model.BROADCAST_USE_AFTER_FRAME = saved
+    return outputs
+
+
+def run_broadcast():
+    levels = model.NOMINAL_MEANS
+    generator = random.Random(1212)
+
+    # The first report of slot 0 (symbol 16) updates entry (1, 2, 2), whose
+    # variance sits one below the step to bias 3, with a sample 5 above its
+    # mean. Two ties then rest on that entry's bias, decided by state 1 or 2:
+    # slot 0 selects its deciding symbol 43 in f0+6 and slot 1 its symbol 28
+    # in f0+7, so a use one cycle early or late moves one tied symbol.
+    previous, current, context = 1, 2, 2
+    target = model.table_index(previous, current, context)
+    requests = [
+        write(200, model.ADDRESS_TABLE_INDEX, target),
+        write(0, model.ADDRESS_TABLE_ENTRY, table_word(64 * levels[current], 1535)),
+        write(0, model.ADDRESS_CONTROL, 1),
+    ]
+    traffic = 200 + LATE_DELAY + LATE_GAP * len(requests) + 100
+    segments = 2
+    stimulus = Stimulus(traffic + 16 * segments + model.LATENCY + 16 + 100)
+    tie = levels[previous] + 16
+    for slot in range(segments):
+        symbols = [generator.getrandbits(2) for _ in range(model.SEGMENT_SYMBOLS)]
+        samples = [levels[symbol] for symbol in symbols]
+        if slot == 0:
+            samples[14:17] = [levels[context], levels[previous], levels[current] + 5]
+            deciding = 43
+        else:
+            deciding = 28
+        samples[deciding - 2:deciding + 1] = [levels[context], tie, levels[current]]
+        stimulus.segment(traffic + 16 * slot, samples)
+    requests.append(read(traffic + 16 * segments + model.LATENCY + 40, model.ADDRESS_CONTROL))
+
+    block, outputs, _ = run_model(stimulus, requests, [], False)
+    first = block.update_log[0] if block.update_log else None
+    if first is None or first[1] != target or first[3] < 1536:
+        raise SystemExit("broadcast: the first update is %s, not a bias step of entry %d"
+                         % (first, target))
+    for use in (model.BROADCAST_USE_AFTER_FRAME - 1, model.BROADCAST_USE_AFTER_FRAME + 1):
+        if use_after_frame(use, stimulus, requests) == outputs:
+            raise SystemExit("broadcast: a use from f0+%d gives the same decisions" % use)
+    return stimulus, requests, None
+
+
 RUNS = {
     "workload": run_workload,
     "settings": run_settings,
@@ -477,6 +706,8 @@ RUNS = {
     "extremes": run_extremes,
     "start_state": run_start_state,
     "ties": run_ties,
+    "grid_edges": run_grid_edges,
+    "broadcast": run_broadcast,
 }
 READBACK_ENTRIES = 6
 
@@ -490,6 +721,11 @@ def access_cycles(requests, boundaries, late):
             cycle = boundaries[request.change - 1] - STAGE_BEFORE_BOUNDARY
             if previous is not None and cycle <= previous:
                 raise SystemExit("request spacing too short before change %d" % request.change)
+        elif request.exact:
+            cycle = request.not_before
+            if previous is not None and cycle < previous + EXACT_GAP:
+                raise SystemExit("exact request in row %d follows the previous one in row %d"
+                                 % (cycle, previous))
         else:
             if not late:
                 delay, gap = EARLY_DELAY, EARLY_GAP

@@ -1,8 +1,12 @@
 """Cycle-stepped reference model of mlse_top at its ports."""
 
 SURVIVOR_DEPTH = 12
-LATENCY = 255
-assert LATENCY == 243 + SURVIVOR_DEPTH
+LATENCY = 258
+assert LATENCY == 246 + SURVIVOR_DEPTH
+
+# phase 0 of slot k in cycle T(k)+2, select of symbol n in T(k)+8+n
+PHASE_ZERO = 2
+ENGINE_START = 8
 
 SEGMENT_SYMBOLS = 256
 PAYLOAD_FIRST = 16
@@ -12,11 +16,11 @@ DECISIONS_PER_BEAT = 14
 ENGINES = 16
 DRAIN_SLOTS = 18
 TABLE_LOAD_CYCLES = 64
-REPORT_DELAY = 14 + SURVIVOR_DEPTH
-BROADCAST_USE_AFTER_FRAME = 6
-BROADCAST_USE_AFTER_RING = 3
+REPORT_DELAY = 17 + SURVIVOR_DEPTH
+BROADCAST_USE_AFTER_FRAME = 7
+BROADCAST_USE_AFTER_RING = 4
 FRAME_WRITE_AFTER_FRAME = 3
-FRAME_PHASE = (13 + 16 + SURVIVOR_DEPTH) % 4
+FRAME_PHASE = (REPORT_DELAY - PHASE_ZERO + PAYLOAD_FIRST) % 4
 
 NOMINAL_MEANS = (-48, -16, 16, 48)
 NOMINAL_VARIANCE_Q = 1024
@@ -240,6 +244,7 @@ class Block:
         self.arm_log = []
         self.reset_log = []
         self.boundary_log = []
+        self.clear_log = []
         self.live = False
         self._reset(0)
 
@@ -247,6 +252,7 @@ class Block:
     def _reset(self, first_cycle):
         self.epoch = first_cycle
         self.port = (0, 0, 0)
+        self.grid_word = (0, 0, 0)
         self.phase = 0
         self.grid = "unarmed"
         self.drain_end = None
@@ -270,6 +276,7 @@ class Block:
         self.thresholds = RESET_THRESHOLDS
         self.change_slot = 0
         self.drop_count = 0
+        self.drop_pulse = False
         self.table_selected = 0
 
     def load_done(self, cycle=None):
@@ -315,6 +322,7 @@ class Block:
             self.staged_thresholds = (signed(data, 7), signed(data >> 8, 7), signed(data >> 16, 7))
             self.change_pending = True
         elif address == ADDRESS_DROP_COUNT:
+            self.clear_log.append((cycle, self.drop_pulse))
             self.drop_count = 0
         elif address == ADDRESS_TABLE_INDEX:
             self.table_selected = data & 0x3F
@@ -370,7 +378,13 @@ class Block:
         return output
 
     def _clock(self, cycle, valid, sop, data):
-        port_valid, port_sop, port_data = self.port
+        port_valid, port_sop, port_data = self.grid_word
+
+        # A drop is counted in the cycle after its boundary, after any clear
+        # made in that cycle.
+        if self.drop_pulse:
+            self.drop_count = min(0xFFFF, self.drop_count + 1)
+            self.drop_pulse = False
 
         # phase, arming and slot counter
         phase = self.phase
@@ -387,10 +401,10 @@ class Block:
             if phase == 0:
                 self.slot_flag = bool(port_valid and port_sop) and self.grid == "armed"
                 self.slot_traffic = bool(port_valid)
-                self.slot_start = cycle - 1
+                self.slot_start = cycle - PHASE_ZERO
                 self.slot_engine = None
                 if self.slot_flag:
-                    self.slot_engine = Engine(self.slot, cycle - 1, self.thresholds)
+                    self.slot_engine = Engine(self.slot, self.slot_start, self.thresholds)
                     self.engines.append(self.slot_engine)
             else:
                 self.slot_traffic = self.slot_traffic or bool(port_valid)
@@ -416,7 +430,7 @@ class Block:
         # engines
         finished = []
         for engine in self.engines:
-            symbol = cycle - engine.start - 6
+            symbol = cycle - engine.start - ENGINE_START
             if 0 <= symbol < SEGMENT_SYMBOLS:
                 engine.run_symbol(symbol, self.stats_file, self.cache, self)
             if symbol >= SEGMENT_SYMBOLS - 1:
@@ -465,11 +479,12 @@ class Block:
                     self.kept_log.append((self.slot, self.slot_start))
                 else:
                     if self.slot_traffic:
-                        self.drop_count = min(0xFFFF, self.drop_count + 1)
+                        self.drop_pulse = True
                     self.drop_log.append((self.slot, self.slot_start, self.slot_traffic))
                 self.slot_engine = None
             self._boundary(cycle)
 
+        self.grid_word = self.port
         self.port = (valid, sop, data)
         self.phase = (phase + 1) % 16
 

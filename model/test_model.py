@@ -132,7 +132,7 @@ def test_report_stagger():
     rows, starts = full_rate(generator, 120)
     accesses = {FIRST_ROW + 10: [(model.KIND_WRITE, model.ADDRESS_CONTROL, 1)]}
     block, _, _ = model.simulate(rows, accesses)
-    first_phase0 = starts[0] + 1
+    first_phase0 = starts[0] + 2
     frames = {}
     for frame, slot, symbol, _, _ in block.report_log:
         assert (frame - first_phase0) % 4 == model.FRAME_PHASE
@@ -273,20 +273,20 @@ def test_broadcast_timing():
         block.step(*row)
         snapshots.append(tuple(block.stats_file))
 
-    # ring write waits for the load and its frame slot, and is used three cycles later
+    # ring write waits for the load and its frame slot, and is used four cycles later
     written = ring_write.cycle
     assert ring_write.reply == (model.KIND_REPLY, 0)
     assert written >= FIRST_ROW + model.TABLE_LOAD_CYCLES
     assert (written - FIRST_ROW) % 4 == (model.FRAME_PHASE + 1) % 4
-    assert snapshots[written + 2][9] == model.convert_entry(*model.nominal_entry(9))
-    assert snapshots[written + 3][9] == model.convert_entry(5 * 64, 3000)
+    assert snapshots[written + 3][9] == model.convert_entry(*model.nominal_entry(9))
+    assert snapshots[written + 4][9] == model.convert_entry(5 * 64, 3000)
 
-    # a frame's entry is used from f0 + 6 on
+    # a frame's entry is used from f0 + 7 on
     moved = 0
     for frame, index, mean_q, var_q in block.update_log:
         entry = model.convert_entry(mean_q, var_q)
-        assert snapshots[frame + 6][index] == entry
-        if snapshots[frame + 5][index] != entry:
+        assert snapshots[frame + 7][index] == entry
+        if snapshots[frame + 6][index] != entry:
             moved += 1
     assert len(block.update_log) == 160 and moved > 10
 
@@ -295,7 +295,7 @@ def test_broadcast_timing():
 def test_settings_before_arming():
     generator = random.Random(18)
     rows, starts = full_rate(generator, 24, lead=37)
-    arming = starts[0] + 1
+    arming = starts[0] + 2
     assert (arming - FIRST_ROW) % 16 not in (0, 1, 2, 3)
     accesses = {arming - 3: [(model.KIND_WRITE, model.ADDRESS_THRESHOLDS, 0x00100a79)]}
     block = model.Block()
@@ -319,7 +319,7 @@ def test_settings_boundary():
     generator = random.Random(17)
     rows, starts = full_rate(generator, 60)
     boundary_slot = 20
-    boundary = starts[boundary_slot] + 1
+    boundary = starts[boundary_slot] + 2
     stage = boundary - 9
     new_thresholds = (-20, 3, 25)
     word = (new_thresholds[0] & 0x7F) | ((new_thresholds[1] & 0x7F) << 8) | ((new_thresholds[2] & 0x7F) << 16)

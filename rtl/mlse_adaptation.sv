@@ -30,9 +30,9 @@ module mlse_adaptation
   output logic [ENTRY_BITS-1:0]  tbl_entry
 );
 
-  // a report is in the merge register in cycle T(k)+14+m+D, with m a multiple of 4
-  localparam int MERGE_REPORT_OFFSET = 14;
-  localparam int FRAME_START = (MERGE_REPORT_OFFSET - 1 + REPORT_BASE + DEPTH) % 4;
+  // a report is in the merge register in cycle T(k)+17+m+D, with m a multiple of 4
+  localparam int MERGE_REPORT_OFFSET = 17;
+  localparam int FRAME_START = (MERGE_REPORT_OFFSET - PHASE_ZERO + REPORT_BASE + DEPTH) % 4;
   localparam logic [13:0] NOMINAL_VAR = 14'd1024;
 
   logic [1:0]            frame_position;

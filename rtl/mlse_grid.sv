@@ -1,9 +1,10 @@
-// Segment grid of the core. The port register takes the sample ports, and the
-// phase and slot counters place every word in its slot. While the grid is
-// unarmed the phase runs freely, and a start on the ports forces the next phase
-// to 0, so the port register's copy of that start is phase 0 of slot 0. Each
-// slot is kept or dropped in its phase 15, and a re-arm drains 18 slots before
-// the grid becomes unarmed again.
+// Segment grid of the core, at the west end. The port register takes the
+// sample ports, and a grid register behind it holds each word in its phase.
+// The start of a segment is decoded from the port register, so that phase 0
+// is the cycle in which the grid register holds word 0. The arm decision goes
+// to this end's copy of the counters and, through a relay, to the east copy.
+// Each slot is kept or dropped in its phase 15, and a dropped slot with traffic
+// sends a pulse to the drop counter at the east end.
 module mlse_grid
   import mlse_pkg::*;
 (
@@ -13,107 +14,79 @@ module mlse_grid
   input  logic                 sample_valid,
   input  logic                 sample_sop,
   input  logic                 rearm,
-  input  logic                 drop_clear,
   output logic [WORD_BITS-1:0] port_data,
   output logic                 port_valid,
+  output logic                 arm_next,
   output logic [3:0]           phase,
   output logic [15:0]          slot,
   output logic                 live,
   output logic                 arm_event,
-  output logic                 armed,
   output logic                 draining,
-  output logic                 slot_boundary,
   output logic [ENGINES-1:0]   kept,
-  output logic [15:0]          drop_count
+  output logic                 drop_pulse
 );
 
-  localparam int DRAIN_SLOTS = 18;
+  logic [WORD_BITS-1:0] sample_data_q;
+  logic                 sample_valid_q;
+  logic                 sample_sop_q;
+  logic                 port_sop;
+  logic                 arm_q;
+  logic                 slot_boundary;
+  logic                 stay_live;
+  logic                 segment_flag;
+  logic                 traffic;
+  logic                 flag_final;
+  logic                 traffic_final;
+  logic                 slot_kept;
+  logic                 slot_dropped;
 
-  logic       port_sop;
-  logic       last_phase;
-  logic       rearm_taken;
-  logic       drain_last;
-  logic       drain_end;
-  logic       stay_live;
-  logic       arm_next;
-  logic [4:0] drain_count;
-  logic       segment_flag;
-  logic       traffic;
-  logic       flag_final;
-  logic       traffic_final;
-  logic       slot_kept;
-  logic       slot_dropped;
-  logic       count_drop;
-
-  // port register
+  // port register and grid register
   always_ff @(posedge clk) begin
-    port_data <= sample_data;
+    sample_data_q <= sample_data;
+    port_data <= sample_data_q;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      sample_valid_q <= 1'b0;
+      sample_sop_q <= 1'b0;
       port_valid <= 1'b0;
       port_sop <= 1'b0;
     end else begin
-      port_valid <= sample_valid;
-      port_sop <= sample_sop;
+      sample_valid_q <= sample_valid;
+      sample_sop_q <= sample_sop;
+      port_valid <= sample_valid_q;
+      port_sop <= sample_sop_q;
     end
   end
 
-  // arming and draining
-  assign last_phase = phase == 4'd15;
-  assign slot_boundary = last_phase;
-  assign rearm_taken = rearm && last_phase && live && !draining;
-  assign drain_last = draining && last_phase && drain_count == 5'(DRAIN_SLOTS - 1);
-  assign drain_end = drain_last;
-  assign stay_live = live && !drain_end;
-
-  // The start is taken from the ports one cycle early, so that the phase
-  // register itself reads 0 in the cycle in which the port register holds it.
-  assign arm_next = !stay_live && sample_valid && sample_sop;
+  // arming
+  // The grid arms from the port register when it is unarmed in the next
+  // cycle, which includes the last cycle of a drain.
+  assign arm_next = !stay_live && sample_valid_q && sample_sop_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      live <= 1'b0;
-      arm_event <= 1'b0;
+      arm_q <= 1'b0;
     end else begin
-      live <= stay_live || arm_next;
-      arm_event <= arm_next;
+      arm_q <= arm_next;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      draining <= 1'b0;
-      drain_count <= '0;
-    end else if (rearm_taken) begin
-      draining <= 1'b1;
-      drain_count <= '0;
-    end else if (drain_last) begin
-      draining <= 1'b0;
-      drain_count <= '0;
-    end else if (draining && last_phase) begin
-      drain_count <= drain_count + 5'd1;
-    end
-  end
-
-  assign armed = live;
-
-  // phase and slot counters
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      phase <= '0;
-      slot <= '0;
-    end else if (arm_next) begin
-      phase <= '0;
-      slot <= '0;
-    end else begin
-      phase <= phase + 4'd1;
-      if (last_phase && stay_live) begin
-        slot <= slot + 16'd1;
-      end
-    end
-  end
+  // west copy of the counters
+  mlse_grid_counter u_counter (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .arm           (arm_q),
+    .rearm         (rearm),
+    .phase         (phase),
+    .slot          (slot),
+    .live          (live),
+    .arm_event     (arm_event),
+    .draining      (draining),
+    .slot_boundary (slot_boundary),
+    .stay_live     (stay_live)
+  );
 
   // segment flag and traffic seen
   assign flag_final = segment_flag && port_valid && !port_sop;
@@ -135,24 +108,20 @@ module mlse_grid
   // keep or drop at phase 15
   assign slot_kept = live && !draining && flag_final;
   assign slot_dropped = live && !slot_kept && traffic_final;
-  assign count_drop = last_phase && slot_dropped;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       kept <= '0;
-    end else if (last_phase) begin
+    end else if (slot_boundary) begin
       kept[slot[3:0]] <= slot_kept;
     end
   end
 
-  // A drop in the cycle of a clear is counted after the clear, to avoid losing it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      drop_count <= '0;
-    end else if (drop_clear) begin
-      drop_count <= {15'd0, count_drop};
-    end else if (count_drop && drop_count != 16'hffff) begin
-      drop_count <= drop_count + 16'd1;
+      drop_pulse <= 1'b0;
+    end else begin
+      drop_pulse <= slot_boundary && slot_dropped;
     end
   end
 

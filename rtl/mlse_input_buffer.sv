@@ -1,4 +1,4 @@
-// Input buffer and feed sequencer. Every word on the port register is written
+// Input buffer and feed sequencer. Every word on the grid register is written
 // in its own phase, and the fixed phase table reads one word a cycle from the
 // other bank for the engine that needs it next. The read word goes through the
 // feed register to all tiles, and the per-engine strobes are registered so that

@@ -31,8 +31,8 @@ module mlse_output_buffer
   localparam int BEAT_BITS = 28;
   localparam int NO_WORD = PAYLOAD_WORDS;
 
-  // word 0 of a slot would be in the merge register in cycle T(k)+45+D with no wait
-  localparam int MERGE_OFFSET = 45;
+  // word 0 of a slot would be in the merge register in cycle T(k)+48+D with no wait
+  localparam int MERGE_OFFSET = 48;
 
   // schedule, counted in cycles from T(k)
   function automatic int write_cycle(input int w);
@@ -44,11 +44,11 @@ module mlse_output_buffer
   endfunction
 
   function automatic int phase_of(input int cycle);
-    return (cycle - 1) % 16;
+    return (cycle - PHASE_ZERO) % 16;
   endfunction
 
   function automatic int slots_behind(input int cycle);
-    return (cycle - 1) / 16;
+    return (cycle - PHASE_ZERO) / 16;
   endfunction
 
   function automatic int write_word_at(input int p);

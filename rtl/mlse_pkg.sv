@@ -5,7 +5,10 @@ package mlse_pkg;
   localparam int SURVIVOR_DEPTH = 12;
 
   // first decision on the port, counted from the first sample on the port
-  localparam int LATENCY = 243 + SURVIVOR_DEPTH;
+  localparam int LATENCY = 246 + SURVIVOR_DEPTH;
+
+  // phase 0 of a slot is cycle T(k)+PHASE_ZERO, behind the port and grid registers
+  localparam int PHASE_ZERO = 2;
 
   localparam int SAMPLE_BITS = 7;
   localparam int WORD_SAMPLES = 16;

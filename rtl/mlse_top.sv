@@ -32,14 +32,22 @@ module mlse_top
 
   logic [WORD_BITS-1:0]         port_data;
   logic                         port_valid;
+  logic                         arm_next;
   logic [3:0]                   phase;
   logic [15:0]                  slot;
   logic                         live;
   logic                         arm_event;
-  logic                         armed;
   logic                         draining;
-  logic                         slot_boundary;
   logic [ENGINES-1:0]           kept;
+  logic                         drop_pulse;
+  logic                         rearm_west;
+
+  logic [3:0]                   east_phase;
+  logic [15:0]                  east_slot;
+  logic                         east_arm_event;
+  logic                         east_armed;
+  logic                         east_draining;
+  logic                         east_slot_boundary;
   logic [15:0]                  drop_count;
 
   logic [WORD_BITS-1:0]         feed_data;
@@ -47,12 +55,22 @@ module mlse_top
   logic [ENGINES-1:0]           feed_load;
   logic [ENGINES-1:0]           feed_keep;
   logic [ENGINES-1:0]           feed_mark;
+  logic [WORD_BITS-1:0]         relay_data;
+  logic [ENGINES-1:0]           relay_start;
+  logic [ENGINES-1:0]           relay_load;
+  logic [ENGINES-1:0]           relay_keep;
+  logic [ENGINES-1:0]           relay_mark;
 
   logic [TILES-1:0][31:0]       tile_word;
   logic [TILES-1:0]             tile_word_valid;
   logic [TILES-1:0]             tile_report_valid;
   logic [TILES-1:0][5:0]        tile_report_index;
   logic [TILES-1:0][SAMPLE_BITS-1:0] tile_report_sample;
+  logic [TILES-1:0][31:0]       relay_word;
+  logic [TILES-1:0]             relay_word_valid;
+  logic [TILES-1:0]             relay_report_valid;
+  logic [TILES-1:0][5:0]        relay_report_index;
+  logic [TILES-1:0][SAMPLE_BITS-1:0] relay_report_sample;
   logic [TILES-1:0][TILE_SCAN_CHAINS-1:0] tile_scan_out;
   logic                         unused_scan_in;
 
@@ -63,6 +81,10 @@ module mlse_top
   logic                         tbl_write;
   logic [5:0]                   tbl_index;
   logic [ENTRY_BITS-1:0]        tbl_entry;
+  logic                         relay_tbl_write;
+  logic [5:0]                   relay_tbl_index;
+  logic [ENTRY_BITS-1:0]        relay_tbl_entry;
+  logic [THRESH_BITS-1:0]       relay_thresholds;
   logic                         load_done;
 
   logic                         rearm;
@@ -100,26 +122,49 @@ module mlse_top
     end
   end
 
-  // segment grid
+  // segment grid, west end
   mlse_grid u_grid (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .sample_data  (sample_data),
     .sample_valid (sample_valid),
     .sample_sop   (sample_sop),
-    .rearm        (rearm),
-    .drop_clear   (drop_clear),
+    .rearm        (rearm_west),
     .port_data    (port_data),
     .port_valid   (port_valid),
+    .arm_next     (arm_next),
     .phase        (phase),
     .slot         (slot),
     .live         (live),
     .arm_event    (arm_event),
-    .armed        (armed),
     .draining     (draining),
-    .slot_boundary (slot_boundary),
     .kept         (kept),
-    .drop_count   (drop_count)
+    .drop_pulse   (drop_pulse)
+  );
+
+  // segment grid, east end
+  mlse_grid_east u_grid_east (
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .arm_next      (arm_next),
+    .rearm_request (rearm),
+    .drop_pulse    (drop_pulse),
+    .drop_clear    (drop_clear),
+    .rearm_west    (rearm_west),
+    .phase         (east_phase),
+    .slot          (east_slot),
+    .arm_event     (east_arm_event),
+    .armed         (east_armed),
+    .draining      (east_draining),
+    .slot_boundary (east_slot_boundary),
+    .drop_count    (drop_count)
+  );
+
+  // Both copies must show the same grid in every cycle. Scan loads them with
+  // unrelated values, so the check waits for the core reset after test mode.
+  grid_copies_agree : assert property (
+    @(posedge clk) disable iff (!core_rst_n || test_mode)
+    {phase, slot, live, arm_event, draining} == {east_phase, east_slot, east_armed, east_arm_event, east_draining}
   );
 
   // input buffer and feed
@@ -140,20 +185,57 @@ module mlse_top
     .feed_mark  (feed_mark)
   );
 
+  // feed relay
+  // One register stage between the feed register at the west end and the
+  // tiles, so that neither half of the path spans the die.
+  always_ff @(posedge clk) begin
+    relay_data <= feed_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      relay_start <= '0;
+      relay_load <= '0;
+      relay_keep <= '0;
+      relay_mark <= '0;
+    end else begin
+      relay_start <= feed_start;
+      relay_load <= feed_load;
+      relay_keep <= feed_keep;
+      relay_mark <= feed_mark;
+    end
+  end
+
+  // broadcast relay
+  always_ff @(posedge clk) begin
+    relay_tbl_index <= tbl_index;
+    relay_tbl_entry <= tbl_entry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      relay_tbl_write <= 1'b0;
+      relay_thresholds <= THRESHOLDS_RESET;
+    end else begin
+      relay_tbl_write <= tbl_write;
+      relay_thresholds <= tile_thresholds;
+    end
+  end
+
   // tiles
 
   mlse_tile u_tile_0 (
     .clk               (clk),
     .rst_n             (tile_rst_n),
-    .feed_data         (feed_data),
-    .feed_start        (feed_start[1:0]),
-    .feed_load         (feed_load[1:0]),
-    .feed_keep         (feed_keep[1:0]),
-    .feed_mark         (feed_mark[1:0]),
-    .tbl_write         (tbl_write),
-    .tbl_index         (tbl_index),
-    .tbl_entry         (tbl_entry),
-    .tbl_thresh        (tile_thresholds),
+    .feed_data         (relay_data),
+    .feed_start        (relay_start[1:0]),
+    .feed_load         (relay_load[1:0]),
+    .feed_keep         (relay_keep[1:0]),
+    .feed_mark         (relay_mark[1:0]),
+    .tbl_write         (relay_tbl_write),
+    .tbl_index         (relay_tbl_index),
+    .tbl_entry         (relay_tbl_entry),
+    .tbl_thresh        (relay_thresholds),
     .dec_word          (tile_word[0]),
     .dec_word_valid    (tile_word_valid[0]),
     .dec_report_valid  (tile_report_valid[0]),
@@ -168,15 +250,15 @@ module mlse_top
   mlse_tile u_tile_1 (
     .clk               (clk),
     .rst_n             (tile_rst_n),
-    .feed_data         (feed_data),
-    .feed_start        (feed_start[3:2]),
-    .feed_load         (feed_load[3:2]),
-    .feed_keep         (feed_keep[3:2]),
-    .feed_mark         (feed_mark[3:2]),
-    .tbl_write         (tbl_write),
-    .tbl_index         (tbl_index),
-    .tbl_entry         (tbl_entry),
-    .tbl_thresh        (tile_thresholds),
+    .feed_data         (relay_data),
+    .feed_start        (relay_start[3:2]),
+    .feed_load         (relay_load[3:2]),
+    .feed_keep         (relay_keep[3:2]),
+    .feed_mark         (relay_mark[3:2]),
+    .tbl_write         (relay_tbl_write),
+    .tbl_index         (relay_tbl_index),
+    .tbl_entry         (relay_tbl_entry),
+    .tbl_thresh        (relay_thresholds),
     .dec_word          (tile_word[1]),
     .dec_word_valid    (tile_word_valid[1]),
     .dec_report_valid  (tile_report_valid[1]),
@@ -191,15 +273,15 @@ module mlse_top
   mlse_tile u_tile_2 (
     .clk               (clk),
     .rst_n             (tile_rst_n),
-    .feed_data         (feed_data),
-    .feed_start        (feed_start[5:4]),
-    .feed_load         (feed_load[5:4]),
-    .feed_keep         (feed_keep[5:4]),
-    .feed_mark         (feed_mark[5:4]),
-    .tbl_write         (tbl_write),
-    .tbl_index         (tbl_index),
-    .tbl_entry         (tbl_entry),
-    .tbl_thresh        (tile_thresholds),
+    .feed_data         (relay_data),
+    .feed_start        (relay_start[5:4]),
+    .feed_load         (relay_load[5:4]),
+    .feed_keep         (relay_keep[5:4]),
+    .feed_mark         (relay_mark[5:4]),
+    .tbl_write         (relay_tbl_write),
+    .tbl_index         (relay_tbl_index),
+    .tbl_entry         (relay_tbl_entry),
+    .tbl_thresh        (relay_thresholds),
     .dec_word          (tile_word[2]),
     .dec_word_valid    (tile_word_valid[2]),
     .dec_report_valid  (tile_report_valid[2]),
@@ -214,15 +296,15 @@ module mlse_top
   mlse_tile u_tile_3 (
     .clk               (clk),
     .rst_n             (tile_rst_n),
-    .feed_data         (feed_data),
-    .feed_start        (feed_start[7:6]),
-    .feed_load         (feed_load[7:6]),
-    .feed_keep         (feed_keep[7:6]),
-    .feed_mark         (feed_mark[7:6]),
-    .tbl_write         (tbl_write),
-    .tbl_index         (tbl_index),
-    .tbl_entry         (tbl_entry),
-    .tbl_thresh        (tile_thresholds),
+    .feed_data         (relay_data),
+    .feed_start        (relay_start[7:6]),
+    .feed_load         (relay_load[7:6]),
+    .feed_keep         (relay_keep[7:6]),
+    .feed_mark         (relay_mark[7:6]),
+    .tbl_write         (relay_tbl_write),
+    .tbl_index         (relay_tbl_index),
+    .tbl_entry         (relay_tbl_entry),
+    .tbl_thresh        (relay_thresholds),
     .dec_word          (tile_word[3]),
     .dec_word_valid    (tile_word_valid[3]),
     .dec_report_valid  (tile_report_valid[3]),
@@ -237,15 +319,15 @@ module mlse_top
   mlse_tile u_tile_4 (
     .clk               (clk),
     .rst_n             (tile_rst_n),
-    .feed_data         (feed_data),
-    .feed_start        (feed_start[9:8]),
-    .feed_load         (feed_load[9:8]),
-    .feed_keep         (feed_keep[9:8]),
-    .feed_mark         (feed_mark[9:8]),
-    .tbl_write         (tbl_write),
-    .tbl_index         (tbl_index),
-    .tbl_entry         (tbl_entry),
-    .tbl_thresh        (tile_thresholds),
+    .feed_data         (relay_data),
+    .feed_start        (relay_start[9:8]),
+    .feed_load         (relay_load[9:8]),
+    .feed_keep         (relay_keep[9:8]),
+    .feed_mark         (relay_mark[9:8]),
+    .tbl_write         (relay_tbl_write),
+    .tbl_index         (relay_tbl_index),
+    .tbl_entry         (relay_tbl_entry),
+    .tbl_thresh        (relay_thresholds),
     .dec_word          (tile_word[4]),
     .dec_word_valid    (tile_word_valid[4]),
     .dec_report_valid  (tile_report_valid[4]),
@@ -260,15 +342,15 @@ module mlse_top
   mlse_tile u_tile_5 (
     .clk               (clk),
     .rst_n             (tile_rst_n),
-    .feed_data         (feed_data),
-    .feed_start        (feed_start[11:10]),
-    .feed_load         (feed_load[11:10]),
-    .feed_keep         (feed_keep[11:10]),
-    .feed_mark         (feed_mark[11:10]),
-    .tbl_write         (tbl_write),
-    .tbl_index         (tbl_index),
-    .tbl_entry         (tbl_entry),
-    .tbl_thresh        (tile_thresholds),
+    .feed_data         (relay_data),
+    .feed_start        (relay_start[11:10]),
+    .feed_load         (relay_load[11:10]),
+    .feed_keep         (relay_keep[11:10]),
+    .feed_mark         (relay_mark[11:10]),
+    .tbl_write         (relay_tbl_write),
+    .tbl_index         (relay_tbl_index),
+    .tbl_entry         (relay_tbl_entry),
+    .tbl_thresh        (relay_thresholds),
     .dec_word          (tile_word[5]),
     .dec_word_valid    (tile_word_valid[5]),
     .dec_report_valid  (tile_report_valid[5]),
@@ -283,15 +365,15 @@ module mlse_top
   mlse_tile u_tile_6 (
     .clk               (clk),
     .rst_n             (tile_rst_n),
-    .feed_data         (feed_data),
-    .feed_start        (feed_start[13:12]),
-    .feed_load         (feed_load[13:12]),
-    .feed_keep         (feed_keep[13:12]),
-    .feed_mark         (feed_mark[13:12]),
-    .tbl_write         (tbl_write),
-    .tbl_index         (tbl_index),
-    .tbl_entry         (tbl_entry),
-    .tbl_thresh        (tile_thresholds),
+    .feed_data         (relay_data),
+    .feed_start        (relay_start[13:12]),
+    .feed_load         (relay_load[13:12]),
+    .feed_keep         (relay_keep[13:12]),
+    .feed_mark         (relay_mark[13:12]),
+    .tbl_write         (relay_tbl_write),
+    .tbl_index         (relay_tbl_index),
+    .tbl_entry         (relay_tbl_entry),
+    .tbl_thresh        (relay_thresholds),
     .dec_word          (tile_word[6]),
     .dec_word_valid    (tile_word_valid[6]),
     .dec_report_valid  (tile_report_valid[6]),
@@ -306,15 +388,15 @@ module mlse_top
   mlse_tile u_tile_7 (
     .clk               (clk),
     .rst_n             (tile_rst_n),
-    .feed_data         (feed_data),
-    .feed_start        (feed_start[15:14]),
-    .feed_load         (feed_load[15:14]),
-    .feed_keep         (feed_keep[15:14]),
-    .feed_mark         (feed_mark[15:14]),
-    .tbl_write         (tbl_write),
-    .tbl_index         (tbl_index),
-    .tbl_entry         (tbl_entry),
-    .tbl_thresh        (tile_thresholds),
+    .feed_data         (relay_data),
+    .feed_start        (relay_start[15:14]),
+    .feed_load         (relay_load[15:14]),
+    .feed_keep         (relay_keep[15:14]),
+    .feed_mark         (relay_mark[15:14]),
+    .tbl_write         (relay_tbl_write),
+    .tbl_index         (relay_tbl_index),
+    .tbl_entry         (relay_tbl_entry),
+    .tbl_thresh        (relay_thresholds),
     .dec_word          (tile_word[7]),
     .dec_word_valid    (tile_word_valid[7]),
     .dec_report_valid  (tile_report_valid[7]),
@@ -330,19 +412,38 @@ module mlse_top
   assign scan_out = {{(TOP_SCAN_CHAINS - 2 * TILES){1'b0}}, tile_scan_out};
   assign unused_scan_in = ^scan_in[TOP_SCAN_CHAINS-1:2*TILES];
 
+  // decision and report relay
+  // Each tile's outputs pass a register of their own on the way east, ahead
+  // of the OR in the merge register.
+  always_ff @(posedge clk) begin
+    relay_word <= tile_word;
+    relay_report_index <= tile_report_index;
+    relay_report_sample <= tile_report_sample;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      relay_word_valid <= '0;
+      relay_report_valid <= '0;
+    end else begin
+      relay_word_valid <= tile_word_valid;
+      relay_report_valid <= tile_report_valid;
+    end
+  end
+
   // output buffer
   mlse_output_buffer u_output_buffer (
     .clk                (clk),
     .rst_n              (core_rst_n),
     .test_mode          (test_mode),
-    .phase              (phase),
-    .slot               (slot[4:0]),
-    .arm_event          (arm_event),
-    .tile_word          (tile_word),
-    .tile_word_valid    (tile_word_valid),
-    .tile_report_valid  (tile_report_valid),
-    .tile_report_index  (tile_report_index),
-    .tile_report_sample (tile_report_sample),
+    .phase              (east_phase),
+    .slot               (east_slot[4:0]),
+    .arm_event          (east_arm_event),
+    .tile_word          (relay_word),
+    .tile_word_valid    (relay_word_valid),
+    .tile_report_valid  (relay_report_valid),
+    .tile_report_index  (relay_report_index),
+    .tile_report_sample (relay_report_sample),
     .report_valid       (report_valid),
     .report_index       (report_index),
     .report_sample      (report_sample),
@@ -356,7 +457,7 @@ module mlse_top
     .clk              (clk),
     .rst_n            (core_rst_n),
     .test_mode        (test_mode),
-    .phase            (phase[1:0]),
+    .phase            (east_phase[1:0]),
     .report_valid     (report_valid),
     .report_index     (report_index),
     .report_sample    (report_sample),
@@ -385,10 +486,10 @@ module mlse_top
     .rst_n            (rst_n),
     .core_rst_n       (core_rst_n),
     .test_mode        (test_mode),
-    .slot_boundary    (slot_boundary),
-    .slot_number      (slot),
-    .armed            (armed),
-    .draining         (draining),
+    .slot_boundary    (east_slot_boundary),
+    .slot_number      (east_slot),
+    .armed            (east_armed),
+    .draining         (east_draining),
     .load_done        (load_done),
     .drop_count       (drop_count),
     .drop_clear       (drop_clear),

@@ -20,8 +20,11 @@ module mlse_tb;
   localparam logic [1:0] KindReply = 2'd2;
   localparam logic [1:0] KindError = 2'd3;
 
-  localparam int Latency = 255;
+  localparam int Latency = 258;
   localparam int LatencyLimit = 280;
+
+  // phase 0 of a slot is two rows after its word 0 is on the ports
+  localparam int PhaseZero = 2;
   localparam real ResetNs = 80.0;
   localparam real RingHalfNs = 10.0;
   localparam real RingStartNs = 3.333;
@@ -96,10 +99,26 @@ module mlse_tb;
     ring_rst_n = 1'b0;
   end
 
+  // An exact request stretches one low phase of ring_clk, which moves every
+  // later edge. ring_origin follows, so that ring edges stay at ring_origin
+  // plus a multiple of RingHalfNs.
+  real ring_origin = RingStartNs;
+  real ring_stretch = 0.0;
+  real ring_edge_ns = 0.0;
+
   initial begin
     #(RingStartNs);
-    forever #(RingHalfNs) ring_clk = ~ring_clk;
+    forever begin
+      #(RingHalfNs) ring_clk = ~ring_clk;
+      if (!ring_clk && ring_stretch > 0.0) begin
+        #(ring_stretch);
+        ring_origin += ring_stretch;
+        ring_stretch = 0.0;
+      end
+    end
   end
+
+  always @(posedge ring_clk) ring_edge_ns = $realtime;
 
   initial begin
     #(WatchdogNs);
@@ -257,6 +276,7 @@ module mlse_tb;
     logic [31:0] mask;
     bit          retry;
     int          select;
+    bit          exact;
   } request_t;
 
   typedef struct {
@@ -309,6 +329,7 @@ module mlse_tb;
   int second_first_row = 0;
 
   int stream_row = -1;
+  real stream_edge_ns = 0.0;
   bit playing = 1'b0;
   bit quiet_outputs = 1'b0;
   bit ring_quiet = 1'b0;
@@ -346,9 +367,11 @@ module mlse_tb;
   task automatic drive_rows();
     logic [127:0] row;
     int index;
+    real edge_ns;
     index = stream_row;
     while (playing) begin
       @(posedge clk);
+      edge_ns = $realtime;
       #(InputHold);
       index++;
       row = (index < rows.size()) ? rows[index] : {13'd0, 1'b1, 114'd0};
@@ -362,6 +385,7 @@ module mlse_tb;
       sample_sop = row[112];
       sample_data = row[111:0];
       stream_row = index;
+      stream_edge_ns = edge_ns;
       @(negedge clk);
       while (seen.size() < index) seen.push_back(32'd0);
       seen.push_back({2'b00, decision_valid, decision_sop, decision_data});
@@ -397,10 +421,10 @@ module mlse_tb;
       if (offset < InputHold + 0.05) offset = period_ns * 0.6;
       now = $realtime;
       rise = now + offset + ResetNs;
-      ring_phase = rise - RingStartNs - RingHalfNs * $floor((rise - RingStartNs) / RingHalfNs);
+      ring_phase = rise - ring_origin - RingHalfNs * $floor((rise - ring_origin) / RingHalfNs);
       if (ring_phase > 0.5 && ring_phase < RingHalfNs - 0.5) begin
-        ring_phase = now + offset - RingStartNs
-                     - RingHalfNs * $floor((now + offset - RingStartNs) / RingHalfNs);
+        ring_phase = now + offset - ring_origin
+                     - RingHalfNs * $floor((now + offset - ring_origin) / RingHalfNs);
         if (ring_phase > 0.5 && ring_phase < RingHalfNs - 0.5) return;
       end
     end
@@ -461,7 +485,8 @@ module mlse_tb;
       request.reply_data = fields[5][31:0];
       request.mask = fields[6][31:0];
       request.retry = fields[7][0];
-      request.select = int'(fields[7][3:1]);
+      request.select = int'(fields[7][2:1]);
+      request.exact = fields[7][3];
       if (script.size() == lines.size()) begin
         if (script[i].kind != request.kind || script[i].addr != request.addr
             || script[i].data != request.data)
@@ -594,6 +619,45 @@ module mlse_tb;
     choose_combination(number);
   endtask
 
+  // An exact request must be taken by the core in its row. The node raises its
+  // request three ring edges after the edge that the put follows, and the core
+  // sees it at the first clk edge after that, makes the access two edges later
+  // and clears DROP_COUNT or shows a staged write one edge after that. So the
+  // ring edge that raises the request is placed inside the row four rows ahead
+  // of a write's row, or three ahead of a read's, by stretching one low phase
+  // of ring_clk. Its place within the row is swept over exact_fractions.
+  localparam int ExactLeadRows = 84;
+  real exact_fractions[5] = '{0.5, 0.2, 0.8, 0.35, 0.65};
+  int exact_count = 0;
+
+  task automatic place_exact(input request_t request, input int index);
+    int edge_row;
+    real fraction;
+    real target;
+    real shift;
+    edge_row = request.not_before - ((request.kind == KindWrite) ? 4 : 3);
+    fraction = exact_fractions[exact_count % 5];
+    wait (!ring_reset_follows);
+    while (ring.cycle < ring_release_cycle + 1) ring.align();
+    if (stream_row > request.not_before - ExactLeadRows)
+      fail($sformatf("%s request %0d: row %0d reached before the ring could be timed for row %0d",
+                     case_name, index, stream_row, request.not_before));
+    wait_row(request.not_before - ExactLeadRows);
+    forever begin
+      ring.align();
+      target = stream_edge_ns + (edge_row - stream_row + fraction) * period_ns;
+      shift = target - (ring_edge_ns + 6.0 * RingHalfNs);
+      if (shift < 0.0)
+        fail($sformatf("%s request %0d: ring edge for row %0d is %0.3f ns late", case_name,
+                       index, request.not_before, -shift));
+      if (shift < 2.0 * RingHalfNs) break;
+    end
+    ring_stretch = shift;
+    exact_count++;
+    $display("INFO %s request %0d: ring edge placed at %0.2f of row %0d for row %0d", case_name,
+             index, fraction, edge_row, request.not_before);
+  endtask
+
   // Plays the case's ring requests in order, each not before its row.
   task automatic run_script(input int side);
     logic [1:0] kind;
@@ -603,10 +667,14 @@ module mlse_tb;
       request_t request;
       request = script[i];
       side_before_request(side, i);
-      if (request.not_before > 0) wait_row(request.not_before);
-      // the node takes requests from the second ring edge after its reset rises
-      wait (!ring_reset_follows);
-      while (ring.cycle < ring_release_cycle + 1) ring.align();
+      if (request.exact) begin
+        place_exact(request, i);
+      end else begin
+        if (request.not_before > 0) wait_row(request.not_before);
+        // the node takes requests from the second ring edge after its reset rises
+        wait (!ring_reset_follows);
+        while (ring.cycle < ring_release_cycle + 1) ring.align();
+      end
       for (int attempt = 0; attempt < 16; attempt++) begin
         ring.transfer(4'd0, request.kind, request.addr, request.data, kind, data, latency);
         if (!(request.retry && kind == KindError)) break;
@@ -866,7 +934,7 @@ module mlse_tb;
     sent = stream_row + int'($floor(2.0 * RingHalfNs / period_ns));
     ring.read(AddrStatus, status);
     if (!status[2]) fail($sformatf("STATUS %08h: grid not armed before the re-arm", status));
-    access_delay = grid_origin + 16 * int'(status[31:16]) + 8 - sent;
+    access_delay = grid_origin + PhaseZero + 16 * int'(status[31:16]) + 8 - sent;
     $display("INFO STATUS read sent in row %0d saw slot %0d, access about %0d rows later", sent,
              status[31:16], access_delay);
   endtask
@@ -880,8 +948,8 @@ module mlse_tb;
     int ring_rows;
     unarmed = 0;
     foreach (candidates[0][i])
-      if (grid_origin + 16 * (candidates[0][i] + 18) + 1 > unarmed)
-        unarmed = grid_origin + 16 * (candidates[0][i] + 18) + 1;
+      if (grid_origin + PhaseZero + 16 * (candidates[0][i] + 18) > unarmed)
+        unarmed = grid_origin + PhaseZero + 16 * (candidates[0][i] + 18);
     next_sop = -1;
     for (int row = unarmed; row < rows.size(); row++)
       if (rows[row][113] && rows[row][112]) begin
@@ -1695,7 +1763,11 @@ module mlse_tb;
         steps.push_back('{StepCase, "framing", 0, SideNone});
         steps.push_back('{StepCase, "rearm", 0, SideRearm});
       end
-      "settings": steps.push_back('{StepCase, "settings", 0, SideNone});
+      "settings": begin
+        steps.push_back('{StepCase, "settings", 0, SideNone});
+        steps.push_back('{StepCase, "broadcast", 0, SideNone});
+      end
+      "grid_edges": steps.push_back('{StepCase, "grid_edges", 0, SideNone});
       "core_reset": begin
         steps.push_back('{StepReset, "", 0, SideNone});
         steps.push_back('{StepOwn, "core reset stream", 0, SideCoreReset});

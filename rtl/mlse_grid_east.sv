@@ -1,0 +1,73 @@
+// East end of the segment grid: the second copy of the counters, for the
+// output buffer, the adaptation frames and the ring node, and the drop
+// counter. The arm comes from the west end through a relay register, and the
+// re-arm is decided here and sent west through another, so each copy takes
+// both events in the same cycle.
+module mlse_grid_east (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        arm_next,
+  input  logic        rearm_request,
+  input  logic        drop_pulse,
+  input  logic        drop_clear,
+  output logic        rearm_west,
+  output logic [3:0]  phase,
+  output logic [15:0] slot,
+  output logic        arm_event,
+  output logic        armed,
+  output logic        draining,
+  output logic        slot_boundary,
+  output logic [15:0] drop_count
+);
+
+  logic arm_relay;
+  logic rearm_next;
+  logic rearm_q;
+  logic live;
+  logic stay_live;
+
+  // event registers
+  assign rearm_next = rearm_request && live && !draining;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arm_relay <= 1'b0;
+      rearm_q <= 1'b0;
+      rearm_west <= 1'b0;
+    end else begin
+      arm_relay <= arm_next;
+      rearm_q <= rearm_next;
+      rearm_west <= rearm_next;
+    end
+  end
+
+  // east copy of the counters
+  mlse_grid_counter u_counter (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .arm           (arm_relay),
+    .rearm         (rearm_q),
+    .phase         (phase),
+    .slot          (slot),
+    .live          (live),
+    .arm_event     (arm_event),
+    .draining      (draining),
+    .slot_boundary (slot_boundary),
+    .stay_live     (stay_live)
+  );
+
+  assign armed = live;
+
+  // drop counter
+  // A drop in the cycle of a clear is counted after the clear, to avoid losing it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_count <= '0;
+    end else if (drop_clear) begin
+      drop_count <= {15'd0, drop_pulse};
+    end else if (drop_pulse && drop_count != 16'hffff) begin
+      drop_count <= drop_count + 16'd1;
+    end
+  end
+
+endmodule
