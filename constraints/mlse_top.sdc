@@ -1,17 +1,16 @@
 # mlse_top timing constraints, in ps and fF
 
 # Mode
-# SIGNOFF_MODE is func or shift. The flow leaves it unset and then times the
-# functional clocks with scan_en and test_mode free, so that the shift paths
-# get hold repair as well.
+# SIGNOFF_MODE is func or shift, and func when unset. The flow repairs in func
+# and switches to shift after the clock tree for a hold pass of its own.
 if {[info exists ::SIGNOFF_MODE]} {
     set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 } else {
-    set mode flow
+    set mode func
 }
-if {$mode ni {func shift flow}} {
+if {$mode ni {func shift}} {
     error "mlse_top.sdc: unknown SIGNOFF_MODE '$mode'"
 }
 
@@ -29,9 +28,16 @@ create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# The ring clock comes from another block in func, hence its 400 ps each way.
+# In shift the tester drives both clocks, with the core clock's margins.
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
-set_clock_uncertainty -setup 400 [get_clocks ring_clk]
-set_clock_uncertainty -hold 400 [get_clocks ring_clk]
+if {$mode eq "shift"} {
+    set_clock_uncertainty -setup 30 [get_clocks ring_clk]
+    set_clock_uncertainty -hold 8 [get_clocks ring_clk]
+} else {
+    set_clock_uncertainty -setup 400 [get_clocks ring_clk]
+    set_clock_uncertainty -hold 400 [get_clocks ring_clk]
+}
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [get_clocks {clk ring_clk}]
@@ -43,7 +49,7 @@ if {$mode eq "func"} {
     # clock gate follows its own enable.
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
-} elseif {$mode eq "shift"} {
+} else {
     # Shift mode holds both test controls high: scan flops take SI and every
     # clock gate is open.
     set_case_analysis 1 [get_ports scan_en]
@@ -84,14 +90,9 @@ set_output_delay {*}$core_clock -min 0 $core_outputs
 
 # Test control budget
 # scan_en and test_mode change only between shift and capture, at the 10 ns
-# shift clock. The flow times them at the functional clock, so there they get
-# the whole cycle for their buffer trees. Their paths into the ring domain are
-# crossings and take the bound below.
-set test_delay 420
-if {$mode eq "flow"} {
-    set test_delay 0
-}
-set_input_delay {*}$core_clock -max $test_delay $test_controls
+# shift clock. Their paths into the ring domain are crossings and take the
+# bound below.
+set_input_delay {*}$core_clock -max 420 $test_controls
 set_input_delay {*}$core_clock -min 0 $test_controls
 
 # Ring interface
@@ -111,10 +112,10 @@ set_input_delay {*}$ring_clock -min 0 [get_ports ring_rst_n]
 # synchronizer, so in functional mode only the wire from the port to that
 # synchronizer is bounded (one clk period) and it has no hold check. With
 # test_mode high the synchronizer is bypassed and rst_n resets every core
-# register straight from the pin, between patterns, so shift mode and the
-# flow bound it by the 10 ns shift period instead.
+# register straight from the pin, between patterns, so shift mode bounds it by
+# the 10 ns shift period instead.
 set reset_bound 1054
-if {$mode ne "func"} {
+if {$mode eq "shift"} {
     set reset_bound 10000
 }
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n]

@@ -51,9 +51,9 @@ TOP_FLOORPLAN_INPUTS = $(TOP_COMMON_INPUTS) $(TOP_VIEW_FILES) $(TOP_FLOW_DIR)/to
     $(addprefix $(TOP_FLOW_DIR)/top/, geometry.tcl outline.tcl pins.tcl \
     post_floorplan.tcl macros.tcl blockages.tcl pdn.tcl) $(TOP_FLOW_DIR)/common/scan.tcl
 TOP_PLACE_INPUTS = $(TOP_COMMON_INPUTS) $(addprefix $(TOP_FLOW_DIR)/top/, \
-    post_global_place.tcl geometry.tcl) $(TOP_FLOW_DIR)/common/scan.tcl
+    post_global_place.tcl geometry.tcl scan_enable.tcl relays.tcl) $(TOP_FLOW_DIR)/common/scan.tcl
 TOP_CTS_INPUTS = $(TOP_COMMON_INPUTS) $(addprefix $(TOP_FLOW_DIR)/top/, \
-    config_cts.mk pre_cts.tcl post_cts.tcl clock_sinks.tcl)
+    config_cts.mk pre_cts.tcl post_cts.tcl clock_sinks.tcl clock_tree.tcl geometry.tcl)
 TOP_ROUTE_INPUTS = $(TOP_COMMON_INPUTS)
 TOP_FINAL_INPUTS = $(TOP_COMMON_INPUTS) $(TILE_VIEW_GDS)
 TOP_PICTURE_INPUTS = $(TOP_FLOW_DIR)/common/picture.sh $(TOP_FLOW_DIR)/common/picture.py \
@@ -174,3 +174,21 @@ $(TOP_WORK)/picture/mlse_top_routed.png: $(TOP_STAMPS)/picture.sha256 $(TOP_RESU
 top-targets: $(TOP_RESULTS)/3_place.odb
 	cd $(TOP_PROJECT_ROOT) && TARGETS_ODB=$< TARGETS_JSON=$(TOP_FLOW_DIR)/top/floorplan_targets.json \
 	    $(TOP_OPENROAD) $(TOP_FLOW_DIR)/top/write_targets.tcl
+
+# Supply feed points for sign-off's drop analysis, from the floorplan's M9
+# straps, spliced into signoff/mlse_top.toml after its [power] line
+.PHONY: top-bumps
+top-bumps: $(TOP_RESULTS)/2_floorplan.odb
+	BUMP_ODB=$< BUMP_OUT=$(TOP_WORK)/bump_sources.toml \
+	    $(TOP_OPENROAD) $(TOP_FLOW_DIR)/top/bump_sources.tcl > $(TOP_WORK)/bump_sources.log 2>&1 \
+	    || { tail -20 $(TOP_WORK)/bump_sources.log; exit 1; }
+	$(PYTHON_EXE) -c 'import sys; toml, rows = sys.argv[1:]; text = open(toml).read(); \
+	    head = text[:text.index("\n[power]\n") + len("\n[power]\n")]; \
+	    open(toml, "w").write(head + "".join(l for l in open(rows) if not l.startswith("#")))' \
+	    $(TOP_PROJECT_ROOT)/signoff/mlse_top.toml $(TOP_WORK)/bump_sources.toml
+	grep -c '"M9"' $(TOP_PROJECT_ROOT)/signoff/mlse_top.toml
+
+# Flow self-test of the scan output drive and the single-driver check
+.PHONY: scan-selftest
+scan-selftest:
+	cd $(TOP_PROJECT_ROOT) && openroad -exit -no_init -threads 1 flow/common/scan_selftest.tcl

@@ -232,11 +232,14 @@ proc scan_drive_port {block port net buffer last} {
 proc scan_remove_tie_tree {block old port} {
     set net $old
     while {$net ne "NULL"} {
-        if {[llength [$net getBTerms]]} {
-            utl::error FLW 918 "Scan output $port was driven from port net [$net getName]"
-        }
         set drivers {}
         set loads 0
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                utl::error FLW 918 "Scan output $port was driven from input port [$bterm getName]"
+            }
+            incr loads
+        }
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 lappend drivers $iterm
@@ -245,7 +248,12 @@ proc scan_remove_tie_tree {block old port} {
             }
         }
         if {$loads > 0} {
-            # The tie-off also feeds logic: cut only the port, keep the net.
+            # The tie-off also feeds logic or another port: cut only this
+            # port, keep the net.
+            return
+        }
+        if {![llength $drivers]} {
+            odb::dbNet_destroy $net
             return
         }
         if {[llength $drivers] != 1} {

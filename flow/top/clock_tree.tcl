@@ -38,12 +38,12 @@ proc top_detach_tile_clocks {} {
         set iterm [$inst findITerm clk]
         set net [$iterm getNet]
         if {$net eq "NULL"} {
-            utl::error FLW 985 "Tile [$inst getName] has no clock net"
+            utl::error FLW 1100 "Tile [$inst getName] has no clock net"
         }
         lappend ::top_tile_clocks [list [$inst getName] [$net getName]]
         $iterm disconnect
     }
-    utl::info FLW 986 "Clock pins of [llength $::top_tile_clocks] tiles taken off the clock net"
+    utl::info FLW 1101 "Clock pins of [llength $::top_tile_clocks] tiles taken off the clock net"
 }
 
 # Flops on clk, grouped by the net on their clock pin
@@ -102,7 +102,7 @@ proc top_centroid {names} {
 proc top_balance_leaves {cell tolerance} {
     set leaves [top_leaf_groups]
     lassign [top_flop_mean $leaves] target count
-    utl::info FLW 987 [format "Flops on clk: %d, mean late latency %.1f ps before leaf balancing" $count $target]
+    utl::info FLW 1102 [format "Flops on clk: %d, mean late latency %.1f ps before leaf balancing" $count $target]
 
     set early {}
     dict for {net entry} $leaves {
@@ -145,12 +145,12 @@ proc top_balance_leaves {cell tolerance} {
                 dict set ::top_leaf_gain $net [expr {$after - $before}]
                 dict set early $net [list $after $names]
             }
-            utl::info FLW 988 [format "Leaf %s (%d flops): %.1f -> %.1f ps, %d buffers" \
+            utl::info FLW 1103 [format "Leaf %s (%d flops): %.1f -> %.1f ps, %d buffers" \
                 $net [llength $names] $before $after $count]
         }
     }
     lassign [top_flop_mean [top_leaf_groups]] mean count
-    utl::info FLW 989 [format "Flops on clk: mean late latency %.1f ps after leaf balancing, %d delay buffers" $mean $index]
+    utl::info FLW 1104 [format "Flops on clk: mean late latency %.1f ps after leaf balancing, %d delay buffers" $mean $index]
     return $mean
 }
 
@@ -164,16 +164,16 @@ proc top_tile_insertion {} {
         }
     }
     if {$view eq ""} {
-        utl::error FLW 991 "No slow tile view in ADDITIONAL_LIBS"
+        utl::error FLW 1105 "No slow tile view in ADDITIONAL_LIBS"
     }
     set file [open $view]
     set text [read $file]
     close $file
     set values {}
     foreach kind {min max} {
-        if {![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) \\{\\s*values\\(\"(\[0-9.\]+)\"\\)" \
+        if {![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(\"(\[0-9.\]+)\"\\)" \
             $text -> value]} {
-            utl::error FLW 992 "No ${kind}_clock_tree_path rise arc in [file tail $view]"
+            utl::error FLW 1106 "No ${kind}_clock_tree_path rise arc in [file tail $view]"
         }
         lappend values $value
     }
@@ -202,7 +202,7 @@ proc top_pin_centre {iterm} {
 proc top_build_tile_trunk {cell flop_mean} {
     set block [ord::get_db_block]
     if {![info exists ::top_tile_clocks] || ![llength $::top_tile_clocks]} {
-        utl::error FLW 993 "No tile clock pins were taken off before the tree"
+        utl::error FLW 1107 "No tile clock pins were taken off before the tree"
     }
     set port [$block findBTerm clk]
     set port_net [$port getNet]
@@ -219,7 +219,7 @@ proc top_build_tile_trunk {cell flop_mean} {
     }
     set column_xs [lsort -real [dict keys $columns]]
     if {[llength $column_xs] != 4} {
-        utl::error FLW 994 "Expected four tile columns, found [llength $column_xs]"
+        utl::error FLW 1108 "Expected four tile columns, found [llength $column_xs]"
     }
     set axis 0.0
     foreach entry $::top_tile_clocks {
@@ -289,9 +289,9 @@ proc top_build_tile_trunk {cell flop_mean} {
         }
         set arrival [top_mean $latencies]
     }
-    utl::info FLW 995 [format "Tile trunk: insertion %.1f ps, target pin latency %.1f ps, %.1f ps bare, %.1f ps with %d padding buffers, pins %.1f to %.1f ps" \
+    utl::info FLW 1109 [format "Tile trunk: insertion %.1f ps, target pin latency %.1f ps, %.1f ps bare, %.1f ps with %d padding buffers, pins %.1f to %.1f ps" \
         $insertion $target $before $arrival $pad [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
     if {$arrival > $target + 25.0} {
-        utl::warn FLW 996 [format "Tile trunk is %.1f ps late for its target" [expr {$arrival - $target}]]
+        utl::warn FLW 1110 [format "Tile trunk is %.1f ps late for its target" [expr {$arrival - $target}]]
     }
 }

@@ -74,6 +74,9 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY = 0.60
+# A feed net into six tiles came out at 95.5 fF routed against 92.2 fF, from
+# 86.9 fF estimated at placement, so repair keeps 15% in hand.
+export CAP_MARGIN = 15
 export POST_GLOBAL_PLACE_TCL = $(FLOW_TOP)/post_global_place.tcl
 
 # Clock tree and repair, in a file of its own so that a change there reruns

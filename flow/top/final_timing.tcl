@@ -1,5 +1,5 @@
 # Routed top timing for one mode and one corner, from the flow's extraction
-# Usage: FINAL_ODB=... FINAL_SPEF=... TILE_VIEWS=... SIGNOFF_MODE=func|shift|flow
+# Usage: FINAL_ODB=... FINAL_SPEF=... TILE_VIEWS=... SIGNOFF_MODE=func|shift
 #        TIMING_CORNER=slow|fast openroad -exit -no_init final_timing.tcl
 
 set corner $::env(TIMING_CORNER)

@@ -32,11 +32,41 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells mlse_tile
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# SRAMs: M5 straps across their M4 supply bars, up to the M6 and M7 straps
-define_pdn_grid -name srams -voltage_domains CORE -macro \
-    -cells {fakeram_256x64 fakeram7_256x32 fakeram7_64x28} -halo {1.08 1.08 1.08 1.08}
-add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
-add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M6}
-add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch {0.078 0.078}
+# SRAMs: a grid for each master, sized from its current
+# An SRAM draws its supply through M4 bars across its full width, so M5
+# straps cross the bars and M6 straps gather the M5 straps to the top's M7.
+# The power is the Liberty's at 948.66 MHz (1.345 pJ a clock edge, 2.69 pJ a
+# cycle, with the pins' share about 2.7 mW), or the drop analysis' own figure
+# where that is higher, and the current is that power at 0.7 V. Each rail gets
+# an M6 strap for every 1 mA, at least three, and never fewer than the 5.4 um
+# pitch of the top's M6 gives:
+#
+#   master           size (um)      power    current  M6 straps a rail
+#   fakeram_256x64   16.72 x 42.0   3.0 mW   4.3 mA   8 (pitch 5.4)
+#   fakeram7_256x32   8.36 x 42.0   2.7 mW   3.9 mA   8 (pitch 5.4)
+#   fakeram7_64x28   14.63 x 6.0    2.7 mW   3.9 mA   4 (pitch 1.472)
+#
+# At the top's 5.4 um pitch the 64x28 got a single M6 strap a rail, and
+# sign-off run top-s2 read 3.67% of drop at it.
+set sram_power_mw {fakeram_256x64 3.0 fakeram7_256x32 2.7 fakeram7_64x28 2.7}
+set m6_pair [expr {0.288 + 0.096 + 0.288}]
+foreach {master power} $sram_power_mw {
+    set cell [[ord::get_db] findMaster $master]
+    if {$cell eq "NULL"} {
+        utl::error FLW 942 "No master $master for its supply grid"
+    }
+    set height [ord::dbu_to_microns [$cell getHeight]]
+    set current [expr {$power / 0.7}]
+    set straps [expr {max(3, int(ceil($current)))}]
+    set pitch [expr {min(5.4, floor($height / $straps / 0.064) * 0.064)}]
+    set offset [expr {round(($pitch - $m6_pair) / 2 * 1000) / 1000.0}]
+    utl::info FLW 943 [format "%s: %.1f mA, M6 pitch %.3f um, %d straps a rail" $master $current $pitch \
+        [expr {int(floor(($height - $offset - $m6_pair) / $pitch)) + 1}]]
+
+    define_pdn_grid -name $master -voltage_domains CORE -macro -cells $master -halo {1.08 1.08 1.08 1.08}
+    add_pdn_stripe -grid $master -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
+    add_pdn_stripe -grid $master -layer M6 -width 0.288 -spacing 0.096 -pitch $pitch -offset $offset
+    add_pdn_connect -grid $master -layers {M4 M5}
+    add_pdn_connect -grid $master -layers {M5 M6}
+    add_pdn_connect -grid $master -layers {M6 M7} -cut_pitch {0.078 0.078}
+}

@@ -11,7 +11,7 @@ foreach name {fakeram_256x64 fakeram7_256x32 fakeram7_64x28} {
 read_liberty $::env(TILE_VIEWS)/mlse_tile_slow.lib
 source $platform/setRC.tcl
 
-set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "flow"}]
+set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func"}]
 source $::env(PWD)/constraints/mlse_top.sdc
 estimate_parasitics -placement
 

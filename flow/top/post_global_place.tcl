@@ -1,3 +1,7 @@
+# Relay registers into the middle channel, before the chains are stitched
+source [file join [file dirname [info script]] relays.tcl]
+top_place_relays
+
 # Scan stitch by location: three chains on clk, one on ring_clk
 source [file join [file dirname [info script]] .. common scan.tcl]
 stitch_scan_chains -chains {
@@ -24,5 +28,10 @@ foreach port {scan_out[16] scan_out[17] scan_out[18] scan_out[19]} {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
 }
+
+# Test control trees
+source [file join [file dirname [info script]] scan_enable.tcl]
+top_buffer_test_control scan_en
+top_buffer_test_control test_mode
 
 estimate_parasitics -placement

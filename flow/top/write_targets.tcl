@@ -100,7 +100,7 @@ foreach bterm [$block getBTerms] {
     if {[dict exists $groups $base]} {
         lassign [dict get $groups $base] old_side low high old_layer count
         if {$old_side ne $side} {
-            utl::error FLW 970 "Port $base lies on both the $old_side and the $side edge"
+            utl::error FLW 1130 "Port $base lies on both the $old_side and the $side edge"
         }
         dict set groups $base [list $side [expr {min($low, $along)}] [expr {max($high, $along)}] $layer [incr count]]
     } else {
@@ -131,4 +131,4 @@ puts $out "  \"srams\": \[\n[join $srams ",\n"]\n  \],"
 puts $out "  \"ports\": \[\n[join $ports ",\n"]\n  \]"
 puts $out "\}"
 close $out
-utl::info FLW 971 "Wrote $::env(TARGETS_JSON): [llength $tiles] tiles, [llength $srams] SRAMs, [llength $ports] port groups"
+utl::info FLW 1131 "Wrote $::env(TARGETS_JSON): [llength $tiles] tiles, [llength $srams] SRAMs, [llength $ports] port groups"

@@ -1,0 +1,101 @@
+# Relay registers into the middle channel, after global placement
+#
+# A relay has one source and fans out across the die, so a placer that only
+# shortens wire parks it at the near end of its loads' span, which leaves
+# the long half of the path in one cycle. Each group is moved to the middle
+# of its path instead, as a compact block of rows on the channel's axis, and
+# detailed placement legalizes it.
+
+source [file join [file dirname [info script]] geometry.tcl]
+
+# Index of the tile that a relay bit belongs to, from its register name
+proc top_relay_tile {name width} {
+    if {[regexp {\[(\d+)\]\[\d+\]} $name -> tile]} {
+        return $tile
+    }
+    if {[regexp {\[(\d+)\]} $name -> bit]} {
+        return [expr {$bit / $width}]
+    }
+    return 0
+}
+
+proc top_place_block {insts x y height} {
+    set count [llength $insts]
+    if {$count == 0} {
+        return
+    }
+    set rows [expr {max(1, int($height / 0.27))}]
+    set columns [expr {($count + $rows - 1) / $rows}]
+    set pitch 1.4
+    set x0 [expr {$x - $columns * $pitch / 2.0}]
+    set y0 [expr {$y - $rows * 0.27 / 2.0}]
+    set index 0
+    foreach inst $insts {
+        set column [expr {$index / $rows}]
+        set row [expr {$index % $rows}]
+        $inst setLocation [ord::microns_to_dbu [expr {$x0 + $column * $pitch}]] \
+            [ord::microns_to_dbu [expr {$y0 + $row * 0.27}]]
+        $inst setPlacementStatus PLACED
+        incr index
+    }
+}
+
+proc top_place_relays {} {
+    set block [ord::get_db_block]
+    set geometry [top_geometry]
+    set columns [dict get $geometry tile_columns]
+    lassign [dict get $geometry tile_size] tile_width tile_height
+    set axis [dict get $geometry axis]
+    lassign [dict get $geometry input_columns] - input_east
+    lassign [dict get $geometry input_size] input_width
+    lassign [dict get $geometry output_position] output_x
+    set feed_source [expr {$input_east + $input_width}]
+    set east_logic [expr {$output_x - 10.0}]
+
+    # Tile column of each relay bit
+    set widths {word 32 word_valid 1 report_valid 1 report_index 6 report_sample 7}
+
+    set groups {feed {} broadcast {} events {}}
+    for {set column 0} {$column < 4} {incr column} {
+        dict set groups decision_$column {}
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+        if {[regexp {^relay_(data|start|load|keep|mark)[\[$]} $name]} {
+            dict lappend groups feed $inst
+        } elseif {[regexp {^relay_(tbl_write|tbl_index|tbl_entry|thresholds)[\[$]} $name]} {
+            dict lappend groups broadcast $inst
+        } elseif {[regexp {^relay_(word_valid|word|report_valid|report_index|report_sample)[\[$]} $name -> kind]} {
+            set tile [top_relay_tile $name [dict get $widths $kind]]
+            dict lappend groups decision_[expr {$tile % 4}] $inst
+        } elseif {[regexp {^(u_grid_east/(arm_relay|rearm_west)|u_grid/drop_pulse)[\[$]} $name]} {
+            dict lappend groups events $inst
+        }
+    }
+
+    # Targets: the middle of each group's path along the channel
+    set last_column [lindex $columns end]
+    set targets [dict create \
+        feed [expr {($feed_source + $last_column) / 2.0}] \
+        broadcast [expr {($east_logic + [lindex $columns 0] + $tile_width / 2.0) / 2.0}] \
+        events [expr {($feed_source + $east_logic) / 2.0}]]
+    for {set column 0} {$column < 4} {incr column} {
+        set tile_east [expr {[lindex $columns $column] + $tile_width}]
+        dict set targets decision_$column [expr {min(($tile_east + $east_logic) / 2.0, $east_logic)}]
+    }
+
+    # The feed sits just below the axis and the broadcast just above, so that
+    # the two blocks that overlap in x share the channel's height.
+    set offsets {feed -2.5 broadcast 2.5 events 0.0}
+    dict for {group insts} $groups {
+        set x [dict get $targets $group]
+        set y [expr {$axis + ([dict exists $offsets $group] ? [dict get $offsets $group] : 0.0)}]
+        set height [expr {[dict exists $offsets $group] && [dict get $offsets $group] != 0.0 ? 4.0 : 8.0}]
+        if {![llength $insts]} {
+            utl::error FLW 1120 "No relay registers found for group $group"
+        }
+        top_place_block $insts $x $y $height
+        utl::info FLW 1121 [format "Relay group %-11s %4d registers at x %.1f um, y %.1f um" $group [llength $insts] $x $y]
+    }
+}
