@@ -73,7 +73,8 @@
       "+test=both_resets",
       "+test=ring",
       "+test=test_mode",
-      "+test=test_mode_core_reset"
+      "+test=test_mode_core_reset",
+      "+test=grid_edges"
     ],
     "timescale": "1ns/1ps"
   },

@@ -55,7 +55,8 @@
       "+test=settings",
       "+test=extremes",
       "+test=start_state",
-      "+test=core_reset"
+      "+test=core_reset",
+      "+test=grid_edges"
     ],
     "instance": "dut.u_tile_0",
     "timescale": "1ns/1ps"

@@ -491,48 +491,77 @@ def first_beat(outputs, start):
 
 
 REARM_DATA = 2
-CLEAR_OFFSETS = (0, 1, -1, 0)
 REARM_ADAPT_DATA = 3
+CLEAR_OFFSETS = (0, 1, -1, 0)
+
+# Entry (1, 2, 2) is loaded one below the variance step to bias 3. The first
+# report of slot 0 after adaptation comes on (symbol 16) updates it with a
+# sample 5 above its mean, which takes the step. Two ties then rest on its
+# bias, won by state 1 or 2: slot 0 selects its deciding symbol 43 in f0+6 and
+# slot 1 its symbol 28 in f0+7, so a use one cycle early or late moves a
+# decision.
+TIE_PREVIOUS, TIE_CURRENT, TIE_CONTEXT = 1, 2, 2
+TIE_ENTRY = model.table_index(TIE_PREVIOUS, TIE_CURRENT, TIE_CONTEXT)
+TIE_VARIANCE = 1535
+
+
+def aimed_segment(generator, slot):
+    levels = model.NOMINAL_MEANS
+    samples = [levels[generator.getrandbits(2)] for _ in range(model.SEGMENT_SYMBOLS)]
+    if slot == 0:
+        samples[14:17] = [levels[TIE_CONTEXT], levels[TIE_PREVIOUS], levels[TIE_CURRENT] + 5]
+        deciding = 43
+    else:
+        deciding = 28
+    samples[deciding - 2:deciding + 1] = [levels[TIE_CONTEXT], levels[TIE_PREVIOUS] + 16,
+                                          levels[TIE_CURRENT]]
+    return samples
 
 
 def grid_edges_plan():
-    """Rows of the grid case: segment starts, requests and the checks' landmarks."""
-    first = 200
-    arm = first + model.PHASE_ZERO
-    starts = []
-    requests = []
+    """Segment starts, requests and landmarks of the grid case."""
+    segments = []
+    requests = [
+        write(200, model.ADDRESS_TABLE_INDEX, TIE_ENTRY),
+        write(0, model.ADDRESS_TABLE_ENTRY,
+              table_word(64 * model.NOMINAL_MEANS[TIE_CURRENT], TIE_VARIANCE)),
+    ]
     epochs = []
+    # traffic from about seven slots before the first re-arm
+    earliest = 200 + LATE_DELAY + LATE_GAP + EXACT_GAP
+    first = earliest - 120
+    arm = first + model.PHASE_ZERO
     cursor = first
 
     def fill(until):
         nonlocal cursor
         while cursor <= until:
-            starts.append(cursor)
+            segments.append((cursor, None))
             cursor += 16
 
-    # The re-arm is made in the phase given, one row before its access. The
-    # first three drains end with the next segment on the old phase, one cycle
-    # early and one cycle late, and the last two leave the grid unarmed until a
-    # boundary that also takes a staged write.
+    # The re-arm is made in the phase given, a row before its access. The first
+    # three drains run with back-to-back segments and end with the next one on
+    # the old phase, a cycle early and a cycle late. The last two leave the grid
+    # unarmed until a boundary that also takes a staged write: CONTROL with a
+    # re-arm and adaptation on, then THRESHOLDS.
     plan = [("on", 13, REARM_DATA, None),
             ("early", 14, REARM_DATA, None),
             ("late", 15, REARM_DATA, None),
             ("gap", 0, REARM_DATA, (model.ADDRESS_CONTROL, REARM_ADAPT_DATA)),
             ("gap", 5, REARM_ADAPT_DATA, (model.ADDRESS_THRESHOLDS, thresholds_word(-2, 30, 62)))]
-    earliest = arm + 100
     for variant, phase, data, staged in plan:
         access = phase_cycle(arm, earliest - 1, phase) + 1
         requests.append(write(access, model.ADDRESS_CONTROL, data, exact=True))
         boundary = boundary_after(arm, access)
         last = boundary + 16 * model.DRAIN_SLOTS
         epoch = {"variant": variant, "access": access, "boundary": boundary, "last": last,
-                 "old_arm": arm, "staged": None}
+                 "staged": None}
         if variant == "on":
             fill(last - 1)
             arm = last + 1
         elif variant == "early":
             fill(last - 17)
-            starts.append(last - 2)
+            segments.append((last - 2, None))
             epoch["lost"] = last - 2
             cursor = last + 14
             arm = last + 16
@@ -541,7 +570,12 @@ def grid_edges_plan():
             cursor = last
             arm = last + 2
         else:
-            fill(last - 17)
+            # slots 0 to 5 only, the ties in the first two after adaptation comes on
+            base = epochs[-1]["arm"] - model.PHASE_ZERO
+            if epochs[-1]["variant"] == "gap":
+                segments += [(base, "tie"), (base + 16, "tie")]
+                cursor = base + 32
+            fill(base + 16 * 5)
             unarmed_boundary = last + 16
             while unarmed_boundary - 8 < access + EXACT_GAP:
                 unarmed_boundary += 16
@@ -552,6 +586,7 @@ def grid_edges_plan():
             arm = unarmed_boundary + 1
         epoch["arm"] = arm
         epochs.append(epoch)
+
         # 16 rows more after a staged write, for the check that moves it a slot later
         check = max(arm + 24, requests[-1].not_before + EXACT_GAP + 16)
         if variant == "gap":
@@ -562,8 +597,7 @@ def grid_edges_plan():
         else:
             requests.append(read(check, model.ADDRESS_DROP_COUNT, exact=True))
             earliest = check + EXACT_GAP
-
-    fill(arm - model.PHASE_ZERO + 16 * 6)
+    fill(arm - model.PHASE_ZERO + 16 * 5)
 
     # DROP_COUNT clears in the row of a drop pulse, a row before and a row
     # after, each read back before the next. Every other slot stays idle.
@@ -575,20 +609,35 @@ def grid_edges_plan():
         requests.append(write(pulse + delta, model.ADDRESS_DROP_COUNT, 0, exact=True))
         requests.append(read(pulse + delta + EXACT_GAP, model.ADDRESS_DROP_COUNT, exact=True))
         earliest = pulse + delta + 2 * EXACT_GAP
-    end = earliest
     requests += [
-        read(end, model.ADDRESS_STATUS),
+        read(earliest, model.ADDRESS_STATUS),
         read(0, model.ADDRESS_CONTROL),
     ]
-    return starts, traffic, requests, epochs, end
+    return segments, traffic, requests, epochs, earliest
+
+
+def use_after_frame(use, stimulus, requests):
+    saved = model.BROADCAST_USE_AFTER_FRAME
+    model.BROADCAST_USE_AFTER_FRAME = use
+    try:
+        _, outputs, _ = run_model(stimulus, requests, [], False)
+    finally:
+        model.BROADCAST_USE_AFTER_FRAME = saved
+    return outputs
 
 
 def run_grid_edges():
     channel = Channel(1010)
-    starts, traffic, requests, epochs, end = grid_edges_plan()
+    generator = random.Random(1212)
+    segments, traffic, requests, epochs, end = grid_edges_plan()
     stimulus = Stimulus(end + 100)
-    for start in starts:
-        stimulus.segment(start, channel.segment())
+    ties = 0
+    for start, kind in segments:
+        if kind == "tie":
+            stimulus.segment(start, aimed_segment(generator, ties))
+            ties += 1
+        else:
+            stimulus.segment(start, channel.segment())
     for start in traffic:
         for row in range(start, start + 16):
             stimulus.set(row, valid=1)
@@ -613,21 +662,21 @@ def run_grid_edges():
         raise SystemExit("grid_edges: DROP_COUNT reads %s after the clears" % drop_reads[3:])
     if [met for _, met in block.clear_log] != [delta == 0 for delta in CLEAR_OFFSETS]:
         raise SystemExit("grid_edges: clears meet drop pulses in %s" % block.clear_log)
-    for epoch in epochs:
+    for epoch in epochs[:3]:
         drained = [entry for entry in block.drop_log
                    if epoch["boundary"] < entry[1] + model.PHASE_ZERO <= epoch["last"]]
         if len(drained) != model.DRAIN_SLOTS or not all(traffic for _, _, traffic in drained):
             raise SystemExit("grid_edges: drain ending in row %d drops %d slots"
                              % (epoch["last"], len(drained)))
+    for epoch in epochs:
         new_start = epoch["arm"] - model.PHASE_ZERO
         if (0, new_start) not in block.kept_log or not first_beat(outputs, new_start):
             raise SystemExit("grid_edges: slot 0 from row %d is not decoded" % new_start)
         if "lost" in epoch and any(start == epoch["lost"] for _, start in block.kept_log):
             raise SystemExit("grid_edges: the early segment was taken")
-    changes = dict(block.change_log)
-    for epoch in epochs:
-        if epoch["staged"] is not None and epoch["arm"] - 1 + 1 not in changes:
-            raise SystemExit("grid_edges: no change at the arming boundary %d" % (epoch["arm"] - 1))
+        if epoch["staged"] is not None and all(cycle != epoch["arm"]
+                                                for cycle, _ in block.change_log):
+            raise SystemExit("grid_edges: no change at the boundary before row %d" % epoch["arm"])
 
     # A staged write one slot late must change the result, or slot 0 does not show it.
     for epoch in epochs:
@@ -640,59 +689,14 @@ def run_grid_edges():
         if late_outputs == outputs and late_block.update_log == block.update_log:
             raise SystemExit("grid_edges: the write staged in row %d shows no effect in slot 0"
                              % epoch["staged"])
-    return stimulus, requests, None
 
-
-def use_after_frame(use, stimulus, requests):
-    saved = model.BROADCAST_USE_AFTER_FRAME
-    model.BROADCAST_USE_AFTER_FRAME = use
-    try:
-        _, outputs, _ = run_model(stimulus, requests, [], False)
-    finally:
-        model.BROADCAST_USE_AFTER_FRAME = saved
-    return outputs
-
-
-def run_broadcast():
-    levels = model.NOMINAL_MEANS
-    generator = random.Random(1212)
-
-    # The first report of slot 0 (symbol 16) updates entry (1, 2, 2), whose
-    # variance sits one below the step to bias 3, with a sample 5 above its
-    # mean. Two ties then rest on that entry's bias, decided by state 1 or 2:
-    # slot 0 selects its deciding symbol 43 in f0+6 and slot 1 its symbol 28
-    # in f0+7, so a use one cycle early or late moves one tied symbol.
-    previous, current, context = 1, 2, 2
-    target = model.table_index(previous, current, context)
-    requests = [
-        write(200, model.ADDRESS_TABLE_INDEX, target),
-        write(0, model.ADDRESS_TABLE_ENTRY, table_word(64 * levels[current], 1535)),
-        write(0, model.ADDRESS_CONTROL, 1),
-    ]
-    traffic = 200 + LATE_DELAY + LATE_GAP * len(requests) + 100
-    segments = 2
-    stimulus = Stimulus(traffic + 16 * segments + model.LATENCY + 16 + 100)
-    tie = levels[previous] + 16
-    for slot in range(segments):
-        symbols = [generator.getrandbits(2) for _ in range(model.SEGMENT_SYMBOLS)]
-        samples = [levels[symbol] for symbol in symbols]
-        if slot == 0:
-            samples[14:17] = [levels[context], levels[previous], levels[current] + 5]
-            deciding = 43
-        else:
-            deciding = 28
-        samples[deciding - 2:deciding + 1] = [levels[context], tie, levels[current]]
-        stimulus.segment(traffic + 16 * slot, samples)
-    requests.append(read(traffic + 16 * segments + model.LATENCY + 40, model.ADDRESS_CONTROL))
-
-    block, outputs, _ = run_model(stimulus, requests, [], False)
-    first = block.update_log[0] if block.update_log else None
-    if first is None or first[1] != target or first[3] < 1536:
-        raise SystemExit("broadcast: the first update is %s, not a bias step of entry %d"
-                         % (first, target))
+    # the aimed ties
+    first = [update for update in block.update_log if update[1] == TIE_ENTRY][:1]
+    if not first or first[0][3] <= TIE_VARIANCE:
+        raise SystemExit("grid_edges: entry %d takes no bias step" % TIE_ENTRY)
     for use in (model.BROADCAST_USE_AFTER_FRAME - 1, model.BROADCAST_USE_AFTER_FRAME + 1):
         if use_after_frame(use, stimulus, requests) == outputs:
-            raise SystemExit("broadcast: a use from f0+%d gives the same decisions" % use)
+            raise SystemExit("grid_edges: a use from f0+%d gives the same decisions" % use)
     return stimulus, requests, None
 
 
@@ -707,7 +711,6 @@ RUNS = {
     "start_state": run_start_state,
     "ties": run_ties,
     "grid_edges": run_grid_edges,
-    "broadcast": run_broadcast,
 }
 READBACK_ENTRIES = 6
 
@@ -884,6 +887,9 @@ def measure(block, outputs):
                "latency": sorted({beat - start for beat, start in zip(first_beats, starts)}),
                "dropped": sum(1 for _, _, traffic in block.drop_log if traffic),
                "updates": len(block.update_log)}
+    if block.clear_log:
+        summary["clears_on_pulse"] = "%d of %d" % (sum(met for _, met in block.clear_log),
+                                                  len(block.clear_log))
     if valid_cycles:
         window = valid_cycles[-1] - valid_cycles[0] + 1
         summary["decisions_per_cycle"] = model.DECISIONS_PER_BEAT * len(valid_cycles) / window

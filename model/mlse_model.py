@@ -378,7 +378,7 @@ class Block:
         return output
 
     def _clock(self, cycle, valid, sop, data):
-        port_valid, port_sop, port_data = self.grid_word
+        grid_valid, grid_sop, grid_data = self.grid_word
 
         # A drop is counted in the cycle after its boundary, after any clear
         # made in that cycle.
@@ -387,8 +387,10 @@ class Block:
             self.drop_pulse = False
 
         # phase, arming and slot counter
+        # The arm is decided from the port register and shows a cycle later,
+        # when its start is in the grid register.
         phase = self.phase
-        if self.grid == "unarmed" and port_valid and port_sop:
+        if self.grid == "unarmed" and grid_valid and grid_sop:
             self.grid = "armed"
             phase = 0
             self.slot = 0
@@ -399,20 +401,20 @@ class Block:
         # segment flag and words
         if self.grid != "unarmed":
             if phase == 0:
-                self.slot_flag = bool(port_valid and port_sop) and self.grid == "armed"
-                self.slot_traffic = bool(port_valid)
+                self.slot_flag = bool(grid_valid and grid_sop) and self.grid == "armed"
+                self.slot_traffic = bool(grid_valid)
                 self.slot_start = cycle - PHASE_ZERO
                 self.slot_engine = None
                 if self.slot_flag:
                     self.slot_engine = Engine(self.slot, self.slot_start, self.thresholds)
                     self.engines.append(self.slot_engine)
             else:
-                self.slot_traffic = self.slot_traffic or bool(port_valid)
-                if not port_valid or port_sop:
+                self.slot_traffic = self.slot_traffic or bool(grid_valid)
+                if not grid_valid or grid_sop:
                     self.slot_flag = False
             if self.slot_engine is not None:
                 if self.slot_flag:
-                    self.slot_engine.words[phase] = unpack_samples(port_data)
+                    self.slot_engine.words[phase] = unpack_samples(grid_data)
                 else:
                     self.engines.remove(self.slot_engine)
                     self.slot_engine = None

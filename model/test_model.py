@@ -185,6 +185,82 @@ def test_dropped_slots():
             assert all(output[0] for output in window)
 
 
+# drop counter timing
+def test_drop_count_timing():
+    generator = random.Random(19)
+    rows = reset_rows() + idle_rows(40)
+    start = len(rows)
+    rows += segment_rows([generator.randint(-64, 63) for _ in range(model.SEGMENT_SYMBOLS)])
+    rows += [(1, 1, 0, 0)] * 16 + idle_rows(80)
+    boundary = start + 2 + 16 + 15
+
+    # A clear in the cycle after the boundary meets the drop pulse and leaves 1.
+    for offset, count in ((0, 1), (1, 1), (2, 0)):
+        block = model.Block()
+        for cycle, row in enumerate(rows):
+            if cycle == boundary + offset:
+                block.access(model.KIND_WRITE, model.ADDRESS_DROP_COUNT, 0)
+            block.step(*row)
+        assert block.drop_count == count, (offset, block.drop_count)
+        assert [met for _, met in block.clear_log] == [offset == 1]
+
+    seen = []
+    block = model.Block()
+    for cycle, row in enumerate(rows):
+        if boundary <= cycle <= boundary + 3:
+            seen.append(block.read_register(model.ADDRESS_DROP_COUNT))
+        block.step(*row)
+    assert seen == [0, 0, 1, 1], seen
+
+
+# first segment after a drain
+def place(rows, start, samples):
+    rows[start:start + 16] = segment_rows(samples)
+
+
+def test_rearm_first_cycle():
+    generator = random.Random(20)
+
+    def samples():
+        return [generator.randint(-64, 63) for _ in range(model.SEGMENT_SYMBOLS)]
+
+    first = FIRST_ROW + 40
+    arm = first + 2
+    access = arm + 16 * 4 + 14
+    last = access + 1 + 16 * model.DRAIN_SLOTS
+    for shift, new_arm in ((0, last + 1), (-1, last + 16), (1, last + 2)):
+        rows = reset_rows() + idle_rows(last + 400 - FIRST_ROW)
+        for start in range(first, last - 16, 16):
+            place(rows, start, samples())
+        moved = last - 1 + shift
+        place(rows, moved, samples())
+        for start in range(new_arm - 2, new_arm + 46, 16):
+            place(rows, start, samples())
+        rows += idle_rows(model.LATENCY + 40)
+        accesses = {access: [(model.KIND_WRITE, model.ADDRESS_CONTROL, 2)]}
+        block, outputs, _ = model.simulate(rows, accesses)
+
+        # The sop in the port register in the drain's last cycle still arms.
+        assert block.arm_log == [arm, new_arm], (shift, block.arm_log)
+        assert block.drop_count == model.DRAIN_SLOTS
+        assert (0, new_arm - 2) in block.kept_log
+        assert outputs[new_arm - 2 + model.LATENCY][:2] == (1, 1)
+        if shift < 0:
+            assert all(start != moved for _, start in block.kept_log)
+
+
+# a write made in a boundary cycle
+def test_write_in_boundary_cycle():
+    generator = random.Random(21)
+    rows, starts = full_rate(generator, 30)
+    arm = starts[0] + 2
+    for phase, slot in ((13, 6), (14, 6), (15, 7), (0, 7)):
+        made = arm + 16 * 5 + phase + (16 if phase == 0 else 0)
+        accesses = {made + 1: [(model.KIND_WRITE, model.ADDRESS_THRESHOLDS, 0x00100a79)]}
+        block, _, _ = model.simulate(rows, accesses)
+        assert block.change_log == [(arm + 16 * slot, slot)], (phase, block.change_log)
+
+
 # engine against a plain decoder
 class Collector:
     cycle = -1
@@ -355,6 +431,9 @@ TESTS = [
     test_broadcast_timing,
     test_settings_boundary,
     test_settings_before_arming,
+    test_drop_count_timing,
+    test_rearm_first_cycle,
+    test_write_in_boundary_cycle,
 ]
 
 

@@ -22,8 +22,6 @@ module mlse_tb;
 
   localparam int Latency = 258;
   localparam int LatencyLimit = 280;
-
-  // phase 0 of a slot is two rows after its word 0 is on the ports
   localparam int PhaseZero = 2;
   localparam real ResetNs = 80.0;
   localparam real RingHalfNs = 10.0;
@@ -619,13 +617,12 @@ module mlse_tb;
     choose_combination(number);
   endtask
 
-  // An exact request must be taken by the core in its row. The node raises its
-  // request three ring edges after the edge that the put follows, and the core
-  // sees it at the first clk edge after that, makes the access two edges later
-  // and clears DROP_COUNT or shows a staged write one edge after that. So the
-  // ring edge that raises the request is placed inside the row four rows ahead
-  // of a write's row, or three ahead of a read's, by stretching one low phase
-  // of ring_clk. Its place within the row is swept over exact_fractions.
+  // An exact request must reach the core in its row. The node raises its request at the
+  // third ring edge after the put's, the core samples it at the next clk edge and makes the
+  // access two edges later. A write counts from the row after its access, so the raising
+  // edge goes into the row four rows ahead of a write's row, or three ahead of a read's.
+  // One low phase of ring_clk is stretched to place it, at a fraction of the row that
+  // changes from one exact request to the next.
   localparam int ExactLeadRows = 84;
   real exact_fractions[5] = '{0.5, 0.2, 0.8, 0.35, 0.65};
   int exact_count = 0;
@@ -1763,10 +1760,7 @@ module mlse_tb;
         steps.push_back('{StepCase, "framing", 0, SideNone});
         steps.push_back('{StepCase, "rearm", 0, SideRearm});
       end
-      "settings": begin
-        steps.push_back('{StepCase, "settings", 0, SideNone});
-        steps.push_back('{StepCase, "broadcast", 0, SideNone});
-      end
+      "settings": steps.push_back('{StepCase, "settings", 0, SideNone});
       "grid_edges": steps.push_back('{StepCase, "grid_edges", 0, SideNone});
       "core_reset": begin
         steps.push_back('{StepReset, "", 0, SideNone});
