@@ -8,12 +8,13 @@
 
 source [file join [file dirname [info script]] geometry.tcl]
 
-# Index of the tile that a relay bit belongs to, from its register name
+# Index of the tile that a relay bit belongs to, from its register name, in
+# which the database escapes the brackets
 proc top_relay_tile {name width} {
-    if {[regexp {\[(\d+)\]\[\d+\]} $name -> tile]} {
+    if {[regexp {\[(\d+)\\?\]\\?\[\d+\\?\]} $name -> tile]} {
         return $tile
     }
-    if {[regexp {\[(\d+)\]} $name -> bit]} {
+    if {[regexp {\[(\d+)\\?\]} $name -> bit]} {
         return [expr {$bit / $width}]
     }
     return 0
@@ -62,14 +63,14 @@ proc top_place_relays {} {
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
-        if {[regexp {^relay_(data|start|load|keep|mark)[\[$]} $name]} {
+        if {[regexp {^relay_(data|start|load|keep|mark)[\\\[$]} $name]} {
             dict lappend groups feed $inst
-        } elseif {[regexp {^relay_(tbl_write|tbl_index|tbl_entry|thresholds)[\[$]} $name]} {
+        } elseif {[regexp {^relay_(tbl_write|tbl_index|tbl_entry|thresholds)[\\\[$]} $name]} {
             dict lappend groups broadcast $inst
-        } elseif {[regexp {^relay_(word_valid|word|report_valid|report_index|report_sample)[\[$]} $name -> kind]} {
+        } elseif {[regexp {^relay_(word_valid|word|report_valid|report_index|report_sample)[\\\[$]} $name -> kind]} {
             set tile [top_relay_tile $name [dict get $widths $kind]]
             dict lappend groups decision_[expr {$tile % 4}] $inst
-        } elseif {[regexp {^(u_grid_east/(arm_relay|rearm_west)|u_grid/drop_pulse)[\[$]} $name]} {
+        } elseif {[regexp {^(u_grid_east/(arm_relay|rearm_west)|u_grid/drop_pulse)[\\\[$]} $name]} {
             dict lappend groups events $inst
         }
     }
