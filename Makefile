@@ -95,15 +95,31 @@ TILE_VIEW_STAGE ?= 6_final
 include flow/top.mk
 include measure/measure.mk
 include checks/checks.mk
+include flow/handoff.mk
 
-# worst add-compare-select path of each engine, from the routed tile and its
-# extracted parasitics
+# worst add-compare-select loop of each engine, from the routed tile and its
+# extracted parasitics, against the sign-off's timing of the same endpoints
 TILE_FINAL_RESULTS = build/flow/tile/results/asap7/mlse_tile/base
+ACS_TILE_RUN ?= tile-r2
+ACS_SIGNOFF_RUN ?= tile-s4
+ACS_SIGNOFF_DIR ?= build/signoff/mlse_tile-s4
+ACS_WORK = build/handoff/logs
 
-tile-acs-report: $(TILE_FINAL_RESULTS)/6_final.gds
-	TILE_ODB=$(TILE_FINAL_RESULTS)/6_final.odb TILE_SPEF=$(TILE_FINAL_RESULTS)/6_final.spef CLOCK_TREE_BUILT=1 \
-	    openroad -exit -no_init -threads 4 flow/tile/acs_report.tcl \
-	    2>&1 | grep -v '^\[WARNING STA-1212' | tee build/flow/tile/acs_report.log
+# The routed files are checked here rather than named as prerequisites, so
+# that this report never starts the tile's flow.
+tile-acs-report:
+	@for file in $(TILE_FINAL_RESULTS)/6_final.odb $(TILE_FINAL_RESULTS)/6_final.spef \
+	    $(ACS_SIGNOFF_DIR)/timing/func/SS/sta.tsv; do \
+	    test -s $$file || { echo "tile-acs-report: $$file is missing or empty"; exit 1; }; \
+	done
+	mkdir -p $(ACS_WORK)
+	TILE_ODB=$(TILE_FINAL_RESULTS)/6_final.odb TILE_SPEF=$(TILE_FINAL_RESULTS)/6_final.spef \
+	    TILE_RUN=$(ACS_TILE_RUN) SIGNOFF_RUN=$(ACS_SIGNOFF_RUN) \
+	    SIGNOFF_STA=$(ACS_SIGNOFF_DIR)/timing/func/SS/sta.tsv \
+	    ACS_REPORT=runs/acs_report.rst ACS_WORK=$(ACS_WORK) \
+	    openroad -exit -no_init -threads 3 flow/tile/acs_report.tcl > $(ACS_WORK)/acs_report.log 2>&1 \
+	    || { grep -E '^(Error|FAIL)' $(ACS_WORK)/acs_report.log; exit 1; }
+	grep -E '^(engine|bad input|FAIL|acs_report)' $(ACS_WORK)/acs_report.log
 
 # routed layout picture of the top, from its GDS with the tiles merged
 top-picture-routed: build/flow/top/results/asap7/mlse_top/base/6_final.gds

@@ -30,6 +30,10 @@ foreach port {scan_out[16] scan_out[17] scan_out[18] scan_out[19]} {
 }
 
 # Test control trees
+# The stitch edits the netlist through the database, behind the estimator's
+# back, and insert_buffer then stops with EST-0104 until the parasitics are
+# estimated again.
+estimate_parasitics -placement
 source [file join [file dirname [info script]] scan_enable.tcl]
 top_buffer_test_control scan_en
 top_buffer_test_control test_mode
