@@ -8,6 +8,12 @@
 # then delayed to the mean. Hook scripts are sourced inside a proc, so the
 # state shared between the hooks is global.
 
+# The path iterators below read arrivals that only a full timing update
+# computes, so every measurement starts with one.
+proc top_update_timing {} {
+    report_worst_slack -max
+}
+
 # Late latency of a rising clk edge at a pin, in ps, or "" off clk
 proc top_rise_latency {pin} {
     set vertex [lindex [$pin vertices] 0]
@@ -48,6 +54,7 @@ proc top_detach_tile_clocks {} {
 
 # Flops on clk, grouped by the net on their clock pin
 proc top_leaf_groups {} {
+    top_update_timing
     set groups {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
@@ -78,6 +85,9 @@ proc top_flop_mean {leaves} {
         lassign $entry mean size
         set sum [expr {$sum + $mean * $size}]
         incr count $size
+    }
+    if {$count == 0} {
+        utl::error FLW 1112 "No flop on clk has a propagated clock arrival"
     }
     return [list [expr {$sum / $count}] $count]
 }
@@ -121,7 +131,7 @@ proc top_balance_leaves {cell tolerance} {
                 set count 1
             } else {
                 set gain [dict get $::top_leaf_gain $net]
-                set count [expr {$gain > 1.0 ? int(round(($lead - $tolerance / 2.0) / $gain)) : 0}]
+                set count [expr {$gain > 1.0 ? max(0, int(round(($lead - $tolerance / 2.0) / $gain))) : 0}]
             }
             set driven [get_nets -of_objects [get_pins [lindex $names 0]/CLK]]
             for {set i 0} {$i < $count} {incr i} {
@@ -134,6 +144,7 @@ proc top_balance_leaves {cell tolerance} {
             dict lappend inserted $net [list $mean $names $count]
         }
         estimate_parasitics -placement
+        top_update_timing
         dict for {net records} $inserted {
             lassign [lindex $records 0] before names count
             set latencies {}
@@ -199,7 +210,7 @@ proc top_pin_centre {iterm} {
 # balanced branch west and east, each ending in a buffer between a column's
 # two tiles, whose clock pins face each other across the channel. Padding
 # buffers near the root bring the tiles' registers to the top flops' mean.
-proc top_build_tile_trunk {cell flop_mean} {
+proc top_build_tile_trunk {cell pad_cell} {
     set block [ord::get_db_block]
     if {![info exists ::top_tile_clocks] || ![llength $::top_tile_clocks]} {
         utl::error FLW 1107 "No tile clock pins were taken off before the tree"
@@ -262,36 +273,60 @@ proc top_build_tile_trunk {cell flop_mean} {
     }
 
     # Padding
+    # Whichever side is early gets buffers near the clk pin: the trunk below
+    # its root, or the register tree ahead of the tree builder's root.
     set insertion [top_tile_insertion]
-    set target [expr {$flop_mean - $insertion}]
     set pins {}
     foreach entry $::top_tile_clocks {
         lappend pins [get_pins [lindex $entry 0]/clk]
     }
-    estimate_parasitics -placement
-    set latencies {}
-    foreach pin $pins {
-        lappend latencies [top_rise_latency $pin]
+    set register_roots {}
+    set register_x 0.0
+    set register_y 0.0
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm getInst] ne $root} {
+            lappend register_roots [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            lassign [top_pin_centre $iterm] register_x register_y
+        }
     }
-    set before [top_mean $latencies]
-    set pad 0
-    set gain 0.0
-    set arrival $before
-    while {$arrival < $target - 8.0 && $pad < 24} {
-        insert_buffer -buffer_cell $cell -net clk_tile_rise \
-            -location [list $port_x [expr {$core_bottom + 3.0 + $pad}]] \
-            -buffer_name clk_tile_pad_$pad -net_name clk_tile_pad_net_$pad
-        incr pad
+    if {![llength $register_roots]} {
+        utl::error FLW 1113 "The clk port drives no register tree beside the tile trunk"
+    }
+    set trunk_pad 0
+    set register_pad 0
+    for {set step 0} {$step < 24} {incr step} {
         estimate_parasitics -placement
+        lassign [top_flop_mean [top_leaf_groups]] flop_mean
         set latencies {}
         foreach pin $pins {
             lappend latencies [top_rise_latency $pin]
         }
-        set arrival [top_mean $latencies]
+        set arrival [expr {[top_mean $latencies] + $insertion}]
+        if {$step == 0} {
+            set bare_arrival $arrival
+            set bare_mean $flop_mean
+        }
+        if {abs($arrival - $flop_mean) <= 10.0} break
+        if {$arrival < $flop_mean} {
+            insert_buffer -buffer_cell $pad_cell -net clk_tile_rise \
+                -location [list $port_x [expr {$core_bottom + 3.0 + $trunk_pad}]] \
+                -buffer_name clk_tile_pad_$trunk_pad -net_name clk_tile_pad_net_$trunk_pad
+            incr trunk_pad
+        } else {
+            # Beside the register tree's root, behind the port's long wire,
+            # so that each buffer adds its own delay and nothing else. Each
+            # new buffer goes straight ahead of the root, since insert_buffer
+            # may rename the ones before it.
+            insert_buffer -buffer_cell $pad_cell -load_pins $register_roots \
+                -location [list $register_x [expr {$register_y + 0.27 * ($register_pad + 1)}]] \
+                -buffer_name clk_register_pad_$register_pad -net_name clk_register_pad_net_$register_pad
+            incr register_pad
+        }
     }
-    utl::info FLW 1109 [format "Tile trunk: insertion %.1f ps, target pin latency %.1f ps, %.1f ps bare, %.1f ps with %d padding buffers, pins %.1f to %.1f ps" \
-        $insertion $target $before $arrival $pad [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
-    if {$arrival > $target + 25.0} {
-        utl::warn FLW 1110 [format "Tile trunk is %.1f ps late for its target" [expr {$arrival - $target}]]
+    utl::info FLW 1109 [format "Tile registers at %.1f ps (trunk %.1f, insertion %.1f) against the flops' %.1f ps bare; %.1f against %.1f ps with %d trunk and %d register-tree padding buffers, tile pins %.1f to %.1f ps" \
+        $bare_arrival [expr {$bare_arrival - $insertion}] $insertion $bare_mean $arrival $flop_mean $trunk_pad $register_pad \
+        [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
+    if {abs($arrival - $flop_mean) > 25.0} {
+        utl::warn FLW 1110 [format "Tile registers %.1f ps from the flops' mean" [expr {$arrival - $flop_mean}]]
     }
 }

@@ -19,8 +19,8 @@ estimate_parasitics -placement
 
 # Early leaves up to the flops' mean, then the tiles' trunk
 source [file join [file dirname [info script]] clock_tree.tcl]
-set flop_mean [top_balance_leaves BUFx4_ASAP7_75t_L 20.0]
-top_build_tile_trunk BUFx12_ASAP7_75t_L $flop_mean
+top_balance_leaves BUFx4_ASAP7_75t_L 20.0
+top_build_tile_trunk BUFx12_ASAP7_75t_L BUFx4_ASAP7_75t_L
 estimate_parasitics -placement
 
 puts "Before repair, func:"
