@@ -134,7 +134,13 @@ set_false_path -hold -from [get_ports ring_rst_n]
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
-# ring_clk to clk: the request and its held data, bounded the same way
+# ring_clk to clk: the request, bounded the same way
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# The request's held fields are captured only on the synchronized request,
+# two clk edges after its synchronizer's first stage, so they take two
+# periods. The ring's 400 ps of hold puts delay cells on the same nets.
+set_max_delay [expr {2 * $clk_period}] -ignore_clock_latency -from [get_clocks ring_clk] \
+    -to [get_pins {u_ring/registers/captured_address*/D u_ring/registers/table_write*/D}]
 # no hold check on the held request data, for the same reason
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -23,23 +23,29 @@ module mlse_grid_east (
   logic arm_relay;
   logic rearm_next;
   logic rearm_q;
+  logic rearm_west_n;
   logic live;
   logic stay_live;
 
   // event registers
+  // The west copy's re-arm register holds the inverse, so that synthesis
+  // cannot merge it with rearm_q, which would bring back a one-cycle path
+  // across the die.
   assign rearm_next = rearm_request && live && !draining;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       arm_relay <= 1'b0;
       rearm_q <= 1'b0;
-      rearm_west <= 1'b0;
+      rearm_west_n <= 1'b1;
     end else begin
       arm_relay <= arm_next;
       rearm_q <= rearm_next;
-      rearm_west <= rearm_next;
+      rearm_west_n <= !rearm_next;
     end
   end
+
+  assign rearm_west = !rearm_west_n;
 
   // east copy of the counters
   mlse_grid_counter u_counter (

@@ -107,3 +107,55 @@ engine  slack ps  depth   LVT   SLVT   startpoint
 
 The symbol-0 clear is no longer on engine 1's worst path, as it was at
 placement (+35.7 ps).
+
+Reshaped tile (tile-r2, tile-s4, tile-s5)
+=========================================
+
+The top came out at 2.30:1 with a square tile, against an outline target of
+about 2.5:1. The tile keeps its area and starting utilization and is shaped
+1.11:1 (``MLSE_ASPECT`` in ``flow/tile/config.mk``), which the floorplan log
+gives as::
+
+   [INFO FLW-0900] Synthesized cell area 5616.8 um2, core 103.68 x 93.96 um (57.7%), die 105.84 x 96.12 um (10173 um2)
+
+The same flow then ran to GDS in about 50 minutes at 8 threads (tile-r2):
+no global-route overflow, +7 ps at global route, 0 detailed-route
+violations, +3.6 ps in the flow's final report. The views for the top are now
+timed with 60 ps on the data inputs and 40 ps on ``clk``, and each input pin
+carries ``max_transition : 60`` (``flow/top/tile_views.tcl``), so the top's
+repair and sign-off keep the slew at the tile's pins within what the view
+assumes.
+
+tile-s4 ran while the bench's cases were being regenerated and failed
+``bench``, ``coverage`` and ``gatesim`` on a missing case file; every layout
+and timing check passed. tile-s5, with the final bench, ends::
+
+   SIGNOFF PASS mlse_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+==========================  =============  =============
+figure                      tile-s3        tile-s5
+==========================  =============  =============
+die, um                     101.52 square  105.84 x 96.12
+die area, um2               10,306         10,173
+setup slack, SS, ps         +12.5          +2.4
+hold slack, FF, ps          +4.6           +6.7
+clock latency, SS, ps       197            208
+clock skew, ps              21             42
+IR drop                     0.30%          0.31%
+power, workload             23.1 mW        23.1 mW
+utilization                 62.8%          63.8%
+placed cells                47,085         47,262
+mutants caught, all         29 of 30       29 of 30
+mutants caught, control     19 of 20       19 of 20
+DRC                         0              0 (36 windows)
+==========================  =============  =============
+
+The tile's synthesis stamp saw ``rtl/mlse_pkg.sv`` change after tile-r2,
+because the top's latency and phase constants live there. No tile module
+reads them, so the routed tile was kept (its results were re-dated rather
+than rebuilt), and a clean build makes the same netlist.
+
+The add-compare-select report of tile-r2 (``make tile-acs-report``,
+``runs/acs_report.rst``) gives loop slacks of +168.1 and +167.0 ps for
+engines 0 and 1 (depth 12 and 13), equal to the sign-off's endpoint slacks of
+tile-s4 to 0.01 ps.

@@ -70,7 +70,7 @@ proc top_place_relays {} {
         } elseif {[regexp {^relay_(word_valid|word|report_valid|report_index|report_sample)[\\\[$]} $name -> kind]} {
             set tile [top_relay_tile $name [dict get $widths $kind]]
             dict lappend groups decision_[expr {$tile % 4}] $inst
-        } elseif {[regexp {^(u_grid_east/(arm_relay|rearm_west)|u_grid/drop_pulse)[\\\[$]} $name]} {
+        } elseif {[regexp {^(u_grid_east/(arm_relay|rearm_west_n)|u_grid/drop_pulse)[\\\[$]} $name]} {
             dict lappend groups events $inst
         }
     }
