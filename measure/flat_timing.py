@@ -46,6 +46,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     add_design_arguments(parser)
     parser.add_argument("--modes", nargs="*", default=["func", "shift"])
+    parser.add_argument("--agree-ps", type=float, default=15.0,
+                        help="largest difference between flat timing and the top alone on paths across the tile edge")
     parser.add_argument("--setup-margin-ps", type=float, default=0.0, help="least setup slack that passes")
     parser.add_argument("--hold-margin-ps", type=float, default=0.0, help="least hold slack that passes")
     parser.add_argument("--paths", type=int, default=5, help="worst paths listed per session and check")
@@ -207,6 +209,11 @@ def main():
                                      f"{value[0] if value else 'none':>10}" for index, value in enumerate(values)))
                     if flat:
                         print(f"         flat worst: {flat[1]} -> {flat[2]}")
+                    if flat and values[1]:
+                        apart = float(flat[0]) - float(values[1][0])
+                        verdict.judge(abs(apart) <= args.agree_ps,
+                                      f"{mode} {corner} {side} {name}: flat and top alone {apart:+.1f} ps apart, "
+                                      f"limit {args.agree_ps:g} ps")
 
     scope = "placed stage, estimated parasitics, ideal clocks" if args.stage == "placed" else "routed stage"
     return verdict.finish(scope)

@@ -77,6 +77,9 @@ flat-timing-selftest:
 	$(MEASURE_CASE) --case "setup limit raised to +2000 ps" --expect "FAIL flat setup slack" -- \
 	    $(MEASURE_PYTHON) -B $(MEASURE_DIR)/flat_timing.py --work $(MEASURE_WORK) $(MEASURE_DESIGN) \
 	    --setup-margin-ps 2000
+	$(MEASURE_CASE) --case "agreement across the tile edge tightened to 0.01 ps" --expect "apart, limit 0.01 ps" -- \
+	    $(MEASURE_PYTHON) -B $(MEASURE_DIR)/flat_timing.py --work $(MEASURE_WORK) $(MEASURE_DESIGN) \
+	    --agree-ps 0.01
 	rm -rf $(MEASURE_SELFTEST)/garbled && cp -a $(MEASURE_WORK) $(MEASURE_SELFTEST)/garbled
 	for records in $(MEASURE_SELFTEST)/garbled/sessions/flat_func_SS_*.records; do \
 	    sed -i '0,/^path/s//pathway/' $$records; done
