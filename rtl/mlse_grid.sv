@@ -33,6 +33,8 @@ module mlse_grid
   logic                 arm_q;
   logic                 slot_boundary;
   logic                 stay_live;
+  logic                 unarmed_next;
+  logic                 rearm_ready;
   logic                 segment_flag;
   logic                 traffic;
   logic                 flag_final;
@@ -63,7 +65,7 @@ module mlse_grid
   // arming
   // The grid arms from the port register when it is unarmed in the next
   // cycle, which includes the last cycle of a drain.
-  assign arm_next = !stay_live && sample_valid_q && sample_sop_q;
+  assign arm_next = unarmed_next && sample_valid_q && sample_sop_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -85,7 +87,9 @@ module mlse_grid
     .arm_event     (arm_event),
     .draining      (draining),
     .slot_boundary (slot_boundary),
-    .stay_live     (stay_live)
+    .stay_live     (stay_live),
+    .unarmed_next  (unarmed_next),
+    .rearm_ready   (rearm_ready)
   );
 
   // segment flag and traffic seen

@@ -14,7 +14,9 @@ module mlse_grid_counter (
   output logic        arm_event,
   output logic        draining,
   output logic        slot_boundary,
-  output logic        stay_live
+  output logic        stay_live,
+  output logic        unarmed_next,
+  output logic        rearm_ready
 );
 
   localparam int DRAIN_SLOTS = 18;
@@ -38,6 +40,16 @@ module mlse_grid_counter (
   assign slot_boundary = phase == 4'd15;
   assign drain_last = draining && slot_boundary && drain_count == 5'(DRAIN_SLOTS - 1);
   assign stay_live = live && !drain_last;
+
+  // Decisions sent to the other copy
+  // These leave out the event that arrives from the other copy, so that no
+  // path runs from one relay through this copy back to the other. That event
+  // never changes them: a re-arm reaches a grid that is not draining, so it
+  // cannot end a drain, and an arm reaches an unarmed grid, which takes no
+  // re-arm.
+  assign unarmed_next = !(live && !(draining_q && slot_boundary
+                                    && drain_count_q == 5'(DRAIN_SLOTS - 1)));
+  assign rearm_ready = live_q && !draining_q && phase_q == 4'd15;
 
   // next state
   always_ff @(posedge clk) begin

@@ -1,13 +1,13 @@
 // East end of the segment grid: the second copy of the counters, for the
 // output buffer, the adaptation frames and the ring node, and the drop
 // counter. The arm comes from the west end through a relay register, and the
-// re-arm is decided here and sent west through another, so each copy takes
-// both events in the same cycle.
+// re-arm is decided here, from the ring's pending request at a boundary, and
+// sent west through another, so each copy takes both events in the same cycle.
 module mlse_grid_east (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        arm_next,
-  input  logic        rearm_request,
+  input  logic        rearm_pending,
   input  logic        drop_pulse,
   input  logic        drop_clear,
   output logic        rearm_west,
@@ -26,12 +26,14 @@ module mlse_grid_east (
   logic rearm_west_n;
   logic live;
   logic stay_live;
+  logic unarmed_next;
+  logic rearm_ready;
 
   // event registers
   // The west copy's re-arm register holds the inverse, so that synthesis
   // cannot merge it with rearm_q, which would bring back a one-cycle path
   // across the die.
-  assign rearm_next = rearm_request && live && !draining;
+  assign rearm_next = rearm_pending && rearm_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -59,7 +61,9 @@ module mlse_grid_east (
     .arm_event     (arm_event),
     .draining      (draining),
     .slot_boundary (slot_boundary),
-    .stay_live     (stay_live)
+    .stay_live     (stay_live),
+    .unarmed_next  (unarmed_next),
+    .rearm_ready   (rearm_ready)
   );
 
   assign armed = live;

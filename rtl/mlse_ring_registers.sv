@@ -24,7 +24,7 @@ module mlse_ring_registers (
   output logic        drop_clear,
   output logic        adapt_enable,
   output logic [20:0] thresholds,
-  output logic        rearm,
+  output logic        rearm_pending,
   output logic        table_request,
   output logic        table_write,
   output logic [5:0]  table_index,
@@ -71,7 +71,6 @@ module mlse_ring_registers (
   logic        table_start;
   logic [31:0] read_value;
   logic        control_adapt;
-  logic        rearm_pending;
   logic [20:0] staged_thresholds;
   logic        change_pending;
   logic        apply;
@@ -213,7 +212,6 @@ module mlse_ring_registers (
   // boundary, because the staged registers only take it at the end of that
   // cycle.
   assign apply = slot_boundary && change_pending;
-  assign rearm = slot_boundary && rearm_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

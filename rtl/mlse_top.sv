@@ -87,7 +87,7 @@ module mlse_top
   logic [THRESH_BITS-1:0]       relay_thresholds;
   logic                         load_done;
 
-  logic                         rearm;
+  logic                         rearm_pending;
   logic                         drop_clear;
   logic                         adapt_enable;
   logic [THRESH_BITS-1:0]       thresholds;
@@ -147,7 +147,7 @@ module mlse_top
     .clk           (clk),
     .rst_n         (core_rst_n),
     .arm_next      (arm_next),
-    .rearm_request (rearm),
+    .rearm_pending (rearm_pending),
     .drop_pulse    (drop_pulse),
     .drop_clear    (drop_clear),
     .rearm_west    (rearm_west),
@@ -495,7 +495,7 @@ module mlse_top
     .drop_clear       (drop_clear),
     .adapt_enable     (adapt_enable),
     .thresholds       (thresholds),
-    .rearm            (rearm),
+    .rearm_pending    (rearm_pending),
     .table_request    (table_request),
     .table_write      (table_write),
     .table_index      (table_index),
