@@ -140,11 +140,11 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to 
 # The request's held fields are captured only on the synchronized request,
 # two clk edges after its synchronizer's first stage, so they take two
 # periods. The ring's 400 ps of hold puts delay cells on the same nets.
-# The flow's early stages hold a hierarchical netlist in which these pins
-# are not found, and an empty list would turn the bound into one on every
-# path from ring_clk, so there the one-period bound above stands.
+# Before the clock tree the flow holds a hierarchical netlist, from which
+# write_sdc writes this bound back without its pins, as a bound on every path
+# from ring_clk. There the one-period bound above stands.
 set held_fields [get_pins -quiet {u_ring/registers/captured_address*/D u_ring/registers/table_write*/D}]
-if {[llength $held_fields]} {
+if {[info exists ::clock_tree_built] && $::clock_tree_built && [llength $held_fields]} {
     set_max_delay [expr {2 * $clk_period}] -ignore_clock_latency -from [get_clocks ring_clk] -to $held_fields
 }
 # no hold check on the held request data, for the same reason
