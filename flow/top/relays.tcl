@@ -4,7 +4,9 @@
 # shortens wire parks it at the near end of its loads' span, which leaves
 # the long half of the path in one cycle. Each group is moved to the middle
 # of its path instead, as a compact block of rows on the channel's axis, and
-# detailed placement legalizes it.
+# detailed placement legalizes it. The core reset's synchronizer, whose
+# synchronous reset reaches registers at both ends in one cycle, goes to the
+# middle of the die for the same reason.
 
 source [file join [file dirname [info script]] geometry.tcl]
 
@@ -56,7 +58,7 @@ proc top_place_relays {} {
     # Tile column of each relay bit
     set widths {word 32 word_valid 1 report_valid 1 report_index 6 report_sample 7}
 
-    set groups {feed {} broadcast {} events {}}
+    set groups {feed {} broadcast {} events {} reset {}}
     for {set column 0} {$column < 4} {incr column} {
         dict set groups decision_$column {}
     }
@@ -72,6 +74,8 @@ proc top_place_relays {} {
             dict lappend groups decision_[expr {$tile % 4}] $inst
         } elseif {[regexp {^(u_grid_east/(arm_relay|rearm_west_n)|u_grid/drop_pulse)[\\\[$]} $name]} {
             dict lappend groups events $inst
+        } elseif {[regexp {^(u_core_reset/|tile_rst_n[\\\[$])} $name]} {
+            dict lappend groups reset $inst
         }
     }
 
@@ -80,7 +84,8 @@ proc top_place_relays {} {
     set targets [dict create \
         feed [expr {($feed_source + $last_column) / 2.0}] \
         broadcast [expr {($east_logic + [lindex $columns 0] + $tile_width / 2.0) / 2.0}] \
-        events [expr {($feed_source + $east_logic) / 2.0}]]
+        events [expr {($feed_source + $east_logic) / 2.0}] \
+        reset [expr {($feed_source + $east_logic) / 2.0 + 8.0}]]
     for {set column 0} {$column < 4} {incr column} {
         set tile_east [expr {[lindex $columns $column] + $tile_width}]
         dict set targets decision_$column [expr {min(($tile_east + $east_logic) / 2.0, $east_logic)}]
@@ -88,7 +93,7 @@ proc top_place_relays {} {
 
     # The feed sits just below the axis and the broadcast just above, so that
     # the two blocks that overlap in x share the channel's height.
-    set offsets {feed -2.5 broadcast 2.5 events 0.0}
+    set offsets {feed -2.5 broadcast 2.5 events 0.0 reset 0.0}
     dict for {group insts} $groups {
         set x [dict get $targets $group]
         set y [expr {$axis + ([dict exists $offsets $group] ? [dict get $offsets $group] : 0.0)}]
