@@ -22,6 +22,45 @@ proc top_relay_tile {name width} {
     return 0
 }
 
+# The gates between the synchronizer and the core reset's fan-out (the
+# inverter and the test-mode select), found by following single-output cells
+# forward until a net fans out widely, so that they move with the flops.
+proc top_reset_drivers {flops} {
+    set found {}
+    set frontier {}
+    foreach inst $flops {
+        if {[string match *reset_n* [$inst getName]]} {
+            lappend frontier $inst
+        }
+    }
+    for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
+        set next {}
+        foreach inst $frontier {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+                set loads [$iterm getNet]
+                set sinks {}
+                foreach load [$loads getITerms] {
+                    if {[$load isInputSignal]} {
+                        lappend sinks [$load getInst]
+                    }
+                }
+                if {[llength $sinks] > 8} continue
+                foreach sink $sinks {
+                    set master [$sink getMaster]
+                    if {[$master isBlock] || [regexp {^(DFF|SDF)} [$master getName]]} continue
+                    if {$sink ni $found} {
+                        lappend found $sink
+                        lappend next $sink
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $found
+}
+
 proc top_place_block {insts x y height} {
     set count [llength $insts]
     if {$count == 0} {
@@ -100,6 +139,9 @@ proc top_place_relays {} {
         set height [expr {[dict exists $offsets $group] && [dict get $offsets $group] != 0.0 ? 4.0 : 8.0}]
         if {![llength $insts]} {
             utl::error FLW 1120 "No relay registers found for group $group"
+        }
+        if {$group eq "reset"} {
+            set insts [concat $insts [top_reset_drivers $insts]]
         }
         top_place_block $insts $x $y $height
         utl::info FLW 1121 [format "Relay group %-11s %4d registers at x %.1f um, y %.1f um" $group [llength $insts] $x $y]
