@@ -61,6 +61,26 @@ proc top_reset_drivers {flops} {
     return $found
 }
 
+# A register's synchronous reset or load enable is a gate ahead of its D pin,
+# placed where the rest of its module lies. Such a gate that drives only
+# that register moves beside it, or the far half of the path stays behind.
+proc top_follow_inputs {insts} {
+    foreach inst $insts {
+        set data [$inst findITerm D]
+        if {$data eq "NULL" || [$data getNet] eq "NULL"} continue
+        set net [$data getNet]
+        if {[llength [$net getITerms]] != 2} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set gate [$iterm getInst]
+            set master [$gate getMaster]
+            if {[$master isBlock] || [regexp {^(DFF|SDF)} [$master getName]]} continue
+            $gate setLocation {*}[$inst getLocation]
+            $gate setPlacementStatus PLACED
+        }
+    }
+}
+
 proc top_place_block {insts x y height} {
     set count [llength $insts]
     if {$count == 0} {
@@ -144,6 +164,7 @@ proc top_place_relays {} {
             set insts [concat $insts [top_reset_drivers $insts]]
         }
         top_place_block $insts $x $y $height
+        top_follow_inputs $insts
         utl::info FLW 1121 [format "Relay group %-11s %4d registers at x %.1f um, y %.1f um" $group [llength $insts] $x $y]
     }
 }
