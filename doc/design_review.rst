@@ -161,12 +161,18 @@ as planned, before the RTL. The entries below give each finding, most serious
 first, with the case, the verdict, the resolution in the design as the RTL
 now has it, and the test or run that checks it.
 
-None of the bench runs, assertions or timing runs named below has been made
-on the changed RTL yet, so each of them is still to be run. The reference
-model and the testbench still expect the former timing (latency 255, frame
-updates used from ``f0+6`` and ring table writes from ``f1+3``), and they
-must follow the plan before any bench run can pass. Five bench cases for this
-change are to be added, and the entries name them as new cases.
+The bench followed the plan before the first run of the changed RTL. Every
+bench run named below has since been made on it: ``make bench`` passes its 12
+runs and ``make bench-tile`` its 6, with ``grid_copies_agree`` on
+throughout, latency 258 with no spread and 14 decisions a cycle. The five
+cases for this change are in the run ``grid_edges``, each seen to fail once on
+a fault put into a scratch copy (Biskra-MLSE top testbench). The entries'
+last column was written before those runs and says "to be run" where the
+run was still to come. Of those, every bench run has now passed, and the
+timing runs are reported in X16 to X19 and in the run record Top clock tree
+and routing. The assertions that the entries name as not written are still
+not written, and the sweep over ``S`` = 1, 8 and 16 mod 32 covers only
+``S`` = 8.
 
 .. list-table::
    :header-rows: 1
@@ -377,3 +383,48 @@ change are to be added, and the entries name them as new cases.
      - No change beyond the wording of the plan's Resets section.
      - The ``core_reset``, ``test_mode_core_reset`` and ``framing`` runs. To
        be run.
+   * - X16
+     - Synthesis merges equal registers. The two re-arm event registers, one
+       for each copy, had the same input and reset, and came out as one flop
+       that drove both copies, so the path from the east end to the west
+       copy crossed the die in one cycle (top-a1, -150.4 ps to
+       ``arm_relay``).
+     - fault in the RTL, found by the timing run (high)
+     - The west copy's register holds the inverse of the decision, so it
+       cannot be merged with the east copy's.
+     - The top's timing runs top-a2 on (run record Top clock tree and
+       routing).
+   * - X17
+     - Each copy shows an arriving event at once, so the event fed the other
+       end's decision combinationally: from ``arm_relay`` through the east
+       copy to ``rearm_west_n``, two half-die wires and the counter logic in
+       one cycle (top-a2, -166.5 ps).
+     - fault in the RTL, found by the timing run (high)
+     - The arm decision (west) and the re-arm decision (east) read the
+       copies' registered state only, which an arriving event never changes:
+       an arm comes only to an unarmed grid, which takes no re-arm, and a
+       re-arm only to a grid that is not draining, so it cannot end a drain.
+       The ring hands over its pending re-arm flag instead of the re-arm at
+       the boundary.
+     - ``make bench`` (12 of 12, with the re-arm cases of ``grid_edges``) and
+       the timing runs top-a3 on.
+   * - X18
+     - The core's synchronous reset reaches every core register in one
+       cycle. From a synchronizer at the east end it missed by 215.3 ps at
+       the relays (top-a4), and by 349.6 ps once the synchronizer moved to
+       the middle while its test-mode select stayed east (top-a5).
+     - physical risk of the change, not planned for (high)
+     - The synchronizer, its select and the tiles' reset register are placed
+       in the middle of the die with the relays, so the reset travels at
+       most half the die; top-a6 left -39.6 ps on a relay's reset gate, which
+       now moves with its register.
+     - top-a7 and the top's sign-off run.
+   * - X19
+     - The ring's 400 ps of hold in ``func`` puts about ten hold cells on the
+       nets of the request's held fields, which the one-period crossing bound
+       then missed (top-a1, -71.8 ps; top-s2 had -72.0 ps).
+     - older than the change (medium)
+     - The held fields are captured on the synchronized request, two clk
+       edges after the synchronizer's first stage, so the constraints bound
+       them to two periods and the request itself to one.
+     - The top's sign-off run (``crossings`` and ``slack``).

@@ -151,3 +151,53 @@ passes, with no top wire over a tile. ``make vt-share`` first stopped (``odb_fac
 ran beside ``floorplan-metrics`` and the two wrote the same facts file; run
 alone it passes: SLVT is 21.52% of the tile's 47,085 cells, 10.74% of the
 top's own 12,668 and 21.17% of the chip's 389,348 (limit 25%).
+
+Cross-die relays and the designed clock tree (top-a1 to top-a7)
+===============================================================
+
+The top was rebuilt on the reshaped tile (tile-r2) and the cross-die RTL:
+the port register ahead of the grid, the grid's counters at both ends, and
+relays on the feed, decision and broadcast buses (Biskra-MLSE design plan,
+section Cross-die relays). The die is 546.48 x 219.24 um (2.49:1, 119,810
+um2). Each trial was judged at the clock tree, on its own timing of the
+placed database, and stopped there when a cause showed.
+
+===========  ==================  ====================================================  =======================================
+run          worst setup after   worst path and its cause                              fix for the next run
+             the tree's repair
+===========  ==================  ====================================================  =======================================
+top-a1       -150.4 ps           ``rearm_q`` to ``arm_relay``: synthesis merged the    the west copy's register holds the
+                                 two re-arm registers, so one flop drove both copies   inverse and cannot be merged
+top-a2       -166.5 ps           ``arm_relay`` through the east copy back to           each end's decision reads the copies'
+                                 ``rearm_west_n``: an arriving event fed the other     registered state only; the ring hands
+                                 end's decision combinationally                        over its pending flag
+top-a3       -6,145 ps           every ``ring_clk`` path: ``write_sdc`` in the flow's  the held-field bound is set only once
+                                 hierarchical stages wrote the held-field bound        the tree is built
+                                 back without its pins
+top-a4       -215.3 ps           the synchronous core reset from its synchronizer at   synchronizer and tile reset register
+                                 the east end to the relays and the west strobes       placed mid-die
+top-a5       -349.6 ps           the reset's inverter and test-mode select stayed at   they move with the synchronizer
+                                 the east end and sent it back across the die
+top-a6       -39.6 ps            ``arm_relay``'s reset gate left at the east end;      a relay's single-load input gate moves
+                                 the rest within -6.2 ps                               with it
+===========  ==================  ====================================================  =======================================
+
+Two further findings came from the same runs. The ring's 400 ps of hold in
+``func`` puts about ten hold cells on the request fields' nets, which the
+crossing bound of one clk period then missed by 71.8 ps (top-a1, and 72.0 ps
+in top-s2); the fields are captured on the synchronized request, two clk
+edges after the synchronizer's first stage, so they now take two periods.
+And ``write_sdc`` drops a pin list in the hierarchical netlist of the early
+stages, which is why that bound is set only once the tree is built.
+
+The clock tree (``flow/top/clock_tree.tcl``) is built as follows. The tree
+builder clocks the top's flops only, with gated and ungated leaves to the
+same depth (``-balance_levels``) and clusters of at most 16 sinks within
+40 um. Leaves more than 20 ps ahead of the flops' mean get delay buffers. The
+tiles hang on a trunk of their own along the middle channel (root beside the
+clk pin, a riser, a centre buffer, a branch west and east, a buffer between
+the two tiles of each column), and the side that is early gets padding
+buffers until the tiles' registers (pin latency plus the view's insertion
+delay, 162.7 ps at SS) meet the flops' mean within 10 ps. In top-a6 this
+gave 494.1 ps against 500.3 ps, with one trunk and two register-tree
+buffers; the tiles' pins then see the clock at 330.8 to 332.1 ps.
