@@ -81,7 +81,7 @@ Re-arming
 
 A write of 1 to ``CONTROL.rearm`` asks for a new phase. It is staged like the
 other settings and takes effect at the next slot boundary, the start of slot
-``S``. The re-arm is decided at the east end, from the ring's request and the
+``S``. The re-arm is decided at the east end, from the ring's pending flag and the
 east copy of the counters, and is ignored if the grid is draining or unarmed
 at that boundary. The request is cleared either way. From there the grid
 *drains* for 18 slots. The phase keeps running, slots ``S`` to ``S+17`` are
@@ -490,9 +490,19 @@ holds its inputs:
 * The arm is decided at the west end from the port register and the west
   copy. It is registered there for the west copy and in the arm relay for the
   east copy.
-* The re-arm is decided at the east end from the ring's request and the east
-  copy. It is registered there for the east copy and in the re-arm relay for
-  the west copy.
+* The re-arm is decided at the east end from the ring's pending re-arm flag
+  and the east copy. It is registered there for the east copy and in the
+  re-arm relay for the west copy.
+
+Both decisions read their copy's registered state, never the event that has
+just arrived from the other end, so that no path runs from one relay through
+a copy and back to the other relay. The arriving event cannot change them:
+an arm reaches only an unarmed grid, which takes no re-arm, and a re-arm only
+a grid that is not draining, which it cannot take out of a drain. The two
+registers of the re-arm hold opposite values, so that synthesis does not
+merge them into one flop. The core reset's synchronizer and its test-mode
+select sit in the middle of the die with the relays, because its synchronous
+reset reaches registers at both ends in one cycle.
 
 Both registers of an event are loaded at the same edge. In the cycle in which
 they hold it, each copy shows the event over the value of its own counters
