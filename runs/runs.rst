@@ -25,9 +25,21 @@ top-r3      top       12     routed, GDS      -188.1    not read  -54.5       0 
 top-s1      top       12     sign-off         -188.1    -1462.0   -34.9       0         FAIL, see the record
 top-s2      top       12     sign-off         -188.1    -1462.0   -34.9       0         OPEN, misses all pending
 flat-r1     both      12     flat timing      -459.2    -13680.4  -29.4       n/a       func SS setup, FF hold
+tile-r2     tile      12     routed, GDS      +3.6      0.0       not read    0         105.84 x 96.12 um, 0 DRC
+tile-s4     tile      12     sign-off         +2.4      0.0       +6.7        0         FAIL: bench cases missing
+tile-s5     tile      12     sign-off         +2.4      0.0       +6.7        0         SIGNOFF PASS
+top-a1      top       12     clock tree       -150.4    not read  +10.0       not run   merged re-arm registers
+top-a2      top       12     clock tree       -166.5    not read  -408.8      not run   event fed back across
+top-a3      top       12     clock tree       -6145     not read  -408.9      not run   SDC bound lost its pins
+top-a4      top       12     clock tree       -215.3    not read  +10.0       not run   core reset from the east
+top-a5      top       12     clock tree       -349.6    not read  +9.8        not run   reset select left east
+top-a6      top       12     clock tree       -39.6     not read  +9.9        not run   relay reset gate left east
+top-a7      top       12     global route     -11.5     not read  +10.0       overflow  546.48 x 219.24 um, 2.49:1
 ==========  ========  =====  ===============  ========  ========  ==========  ========  ===========================
 
-The top's runs from top-r1 on use the views of tile-r1. top-s1 misses setup
+The top's runs from top-r1 to top-s2 use the views of tile-r1, and top-a1
+on those of tile-r2. The top-a runs are judged on the flow's own timing at
+the clock tree (placement parasitics, propagated clocks), after its repair. top-s1 misses setup
 at 19 of 3,831 endpoints.
 
 Records: Tile placement (tile-p1 to tile-p3 and tile-c1), Tile clock tree

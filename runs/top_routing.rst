@@ -182,7 +182,10 @@ top-a6       -39.6 ps            ``arm_relay``'s reset gate left at the east end
                                  the rest within -6.2 ps                               with it
 ===========  ==================  ====================================================  =======================================
 
-Two further findings came from the same runs. The ring's 400 ps of hold in
+top-a2's figure is from a session of its own that read the constraints
+fresh; the flow's session of that run already carried the pin-less bound of
+top-a3 and read -6,145 ps, and its hold repair stopped at -408.8 ps behind
+it. Two further findings came from the same runs. The ring's 400 ps of hold in
 ``func`` puts about ten hold cells on the request fields' nets, which the
 crossing bound of one clk period then missed by 71.8 ps (top-a1, and 72.0 ps
 in top-s2); the fields are captured on the synchronized request, two clk
@@ -201,3 +204,37 @@ buffers until the tiles' registers (pin latency plus the view's insertion
 delay, 162.7 ps at SS) meet the flops' mean within 10 ps. In top-a6 this
 gave 494.1 ps against 500.3 ps, with one trunk and two register-tree
 buffers; the tiles' pins then see the clock at 330.8 to 332.1 ps.
+
+top-a7: the middle channel overflows
+------------------------------------
+
+With the relay's input gates moved as well, top-a7 reached the clock tree at
+-11.5 ps of setup (the feed and broadcast relays into the far tiles' pins) and
++10.0 ps of hold, and the tiles' registers came within 9.6 ps of the flops'
+mean. Global routing then ran its 30 extra iterations (about 35 minutes at 6
+threads) without clearing the overflow, and began to drop the clock nets'
+non-default rules one by one; it was stopped there. The congestion report
+after 25 iterations lists its cap of 20,000 gcells (half horizontal, half
+vertical), and they lie in the west half and the middle rows:
+
+=============  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+x from, um     50      100     150     200     250     300     350     400     450     500
+gcells         3,686   5,887   2,609   3,220   2,525   34      62      1,396   445     136
+=============  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+
+Every top net that meets a tile ends at the middle channel, since all the
+tiles' pins face it, and the top may cross a tile only on M7, which runs
+north and south. Between the input buffer and the feed relay (x 57 to
+about 230) the feed bus now runs twice, once to the relay and once back west
+to the first two columns (176 nets each way), beside the broadcast (46) and
+the decision outputs of the first column on their way to their relay (94).
+That is about 450 horizontal nets in a channel of 10 um, against roughly 430
+tracks on M2, M4 and M6 before the supply straps take their share.
+
+Next, in this order: relay the feed in two stages along its direction (a
+first bank near the first columns feeding a second bank for the east columns
+and a delay bank for the west ones, one more cycle of latency, 259), so that
+no stretch carries the bus twice; OR each column's two tiles ahead of their
+decision relay, which halves those nets; and fix the tree's padding loop,
+which alternated between its two sides in top-a7 and took 19 buffers and
+712 ps of insertion where two buffers would have served.
