@@ -35,3 +35,25 @@ paths from the segment grid's slot counter to the feed strobes
 top-s1: -188.1 ps), because the grid decodes a start from the ports one
 cycle early and its counters feed both ends of the die. The start can be
 taken from the port register and the phase loaded with 1 (not tried yet).
+
+Changes after the freeze
+------------------------
+
+Each change below names the report that called for it. Every one passed
+``make bench`` (12 runs, latency 258) before it was committed.
+
+=========================================================  ==================================================
+change                                                     reason
+=========================================================  ==================================================
+port register ahead of the grid, the grid's counters at    top-r1 -113.6 ps (grid counters to the feed
+both ends, relays on the feed, decision and broadcast      strobes), top-s2 -188.1 ps and flat-r1 -459.2 ps
+buses, the drop counter at the east end; latency 258       (feed bus), top-s2 -48.6 ps (tile 0 decisions)
+the west copy's re-arm register holds the inverse          top-a1 -150.4 ps: synthesis merged the two
+                                                           re-arm registers into one flop
+arm and re-arm decided from the copies' registered         top-a2 -166.5 ps: an arriving event fed the other
+state; the ring hands over its pending re-arm flag         end's decision through the copy
+=========================================================  ==================================================
+
+The plan's Cross-die relays section and the Design review record (section
+Cross-die change, X1 to X19) describe the result and the cases worked
+through it.
