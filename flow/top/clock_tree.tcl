@@ -273,7 +273,7 @@ proc top_build_tile_trunk {cell pad_cell} {
     }
 
     # Padding
-    # Whichever side is early gets buffers near the clk pin: the trunk below
+    # The side that is early gets buffers near the clk pin: the trunk below
     # its root, or the register tree ahead of the tree builder's root.
     set insertion [top_tile_insertion]
     set pins {}
@@ -305,9 +305,14 @@ proc top_build_tile_trunk {cell pad_cell} {
         if {$step == 0} {
             set bare_arrival $arrival
             set bare_mean $flop_mean
+            set early_side [expr {$arrival < $flop_mean ? "trunk" : "register"}]
         }
-        if {abs($arrival - $flop_mean) <= 10.0} break
-        if {$arrival < $flop_mean} {
+        # Only the side that was early at the start is padded, until it is
+        # within 10 ps or one step past the other, since a step can be wider
+        # than the window and padding both sides in turn only adds insertion.
+        if {$early_side eq "trunk" && $arrival >= $flop_mean - 10.0} break
+        if {$early_side eq "register" && $arrival <= $flop_mean + 10.0} break
+        if {$early_side eq "trunk"} {
             insert_buffer -buffer_cell $pad_cell -net clk_tile_rise \
                 -location [list $port_x [expr {$core_bottom + 3.0 + $trunk_pad}]] \
                 -buffer_name clk_tile_pad_$trunk_pad -net_name clk_tile_pad_net_$trunk_pad
