@@ -235,6 +235,8 @@ Next, in this order: relay the feed in two stages along its direction (a
 first bank near the first columns feeding a second bank for the east columns
 and a delay bank for the west ones, one more cycle of latency, 259), so that
 no stretch carries the bus twice; OR each column's two tiles ahead of their
-decision relay, which halves those nets; and fix the tree's padding loop,
-which alternated between its two sides in top-a7 and took 19 buffers and
-712 ps of insertion where two buffers would have served.
+decision relay, which halves those nets. The tree's padding loop alternated
+between its two sides in top-a7 and took 19 buffers and 712 ps of insertion
+where two buffers would have served; it now pads only the side that was
+early at the start (on top-r3's tree, 4 buffers, ending 15 ps past), which
+no run of the new top has used yet.
