@@ -36,6 +36,7 @@
       "rtl/mlse_grid_east.sv",
       "rtl/mlse_input_buffer.sv",
       "rtl/mlse_output_buffer.sv",
+      "rtl/mlse_column_join.sv",
       "rtl/mlse_entry_convert.sv",
       "rtl/mlse_adaptation.sv",
       "rtl/mlse_ring_node.sv",

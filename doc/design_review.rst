@@ -169,7 +169,7 @@ cases for this change are in the run ``grid_edges``, each seen to fail once on
 a fault put into a scratch copy (Biskra-MLSE top testbench). The entries'
 last column was written before those runs and says "to be run" where the
 run was still to come. Of those, every bench run has now passed, and the
-timing runs are reported in X16 to X19 and in the run record Top clock tree
+timing runs are reported in X16 to X20 and in the run record Top clock tree
 and routing. The assertions that the entries name as not written are still
 not written, and the sweep over ``S`` = 1, 8 and 16 mod 32 covers only
 ``S`` = 8.
@@ -428,3 +428,23 @@ not written, and the sweep over ``S`` = 1, 8 and 16 mod 32 covers only
        edges after the synchronizer's first stage, so the constraints bound
        them to two periods and the request itself to one.
      - The top's sign-off run (``crossings`` and ``slack``).
+   * - X20
+     - With one feed relay in the middle of the row channel, the feed bus
+       ran twice between the feed register and the relay (in to the relay
+       and back out to the two west columns), beside the broadcast and each
+       west tile's outputs: about 450 horizontal wires against about 430
+       tracks. top-a7's global route did not converge there.
+     - physical risk of the change, not planned for (high)
+     - The feed and the broadcast take one stage to the west columns and two
+       to the east columns, and the west columns' outputs take one decision
+       relay where the east columns' take none, so every tile keeps two
+       stages between the feed register and the merge register and the east
+       tiles run one cycle behind; the latency and the adaptation's frames
+       are unchanged. Each column's two tiles are joined by an OR where their
+       outputs leave the column, which halves the decision wires. The
+       assertions ``column_word_exclusive``, ``column_report_exclusive`` and
+       ``column_idle_zero`` check that the OR is right; each was seen to fail
+       on a scratch fault (one tile's valid wired to both inputs, a non-zero
+       idle word).
+     - ``make bench`` (16 of 16 items, latency 258, no spread) and the
+       global route of top-a8.

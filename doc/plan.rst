@@ -98,7 +98,8 @@ traffic in every drained slot, ``DROP_COUNT`` rises by exactly 18.
 
 No schedule of an accepted segment is cut by the new phase. The last accepted
 slot, ``S-1``, has its last report in the merge register in ``T(S-1)+249``
-(symbol 220), used by the tiles from ``T(S-1)+256``, and its last beat leaves
+(symbol 220), used by the west columns' tiles from ``T(S-1)+256`` and by the
+east columns' from ``T(S-1)+257``, and its last beat leaves
 in ``T(S-1)+273``. The earliest new phase 0 is ``T(S+18)+2``, which is
 ``T(S-1)+306``, 33 cycles after that beat (29 for ``D`` = 16).
 
@@ -134,10 +135,14 @@ phase   word ``j``  bank             slot ``k``
 So word 0 of the newest slot is read in the cycle after it is written
 (``T(k)+3``), word ``j`` from 1 to 13 in cycle ``T(k)+16(j-1)+j+3``,
 word 14 in ``T(k)+225`` and word 15 in ``T(k)+242``. The read data are held
-in the feed register beside the macros, pass the feed relay near the middle
-of the die and reach all tiles on one 112-bit feed bus, with one strobe for
-each of the 16 engines. A word read in cycle ``R`` is at the tile's west edge
-in cycle ``R+3``.
+in the feed register beside the macros and pass the feed relay at the west end
+of the row channel, from which one 112-bit feed bus, with one strobe for each
+of the 16 engines, reaches the tiles of the two west columns and a second
+feed stage between the second and the third column; that stage feeds the two
+east columns (see `Cross-die relays`_). A word read in cycle ``R`` is at a
+west tile's west edge in cycle ``R+3`` and at an east tile's in ``R+4``. Each
+east tile runs one cycle behind the west tiles throughout, and the cycles in
+this plan are those of a west tile unless they say otherwise.
 
 Feed strobes
 ------------
@@ -275,8 +280,10 @@ symbol ``m``. The symbol reported is marked by ``feed_mark``:
    m(k, i) = 16 + 64 i + 4 ((k div 4) mod 4),    i = 0 .. 3
 
 so each slot reports four payload symbols between 16 and 220. The report is
-at the tile's east edge in cycle ``T(k)+15+m+D``, in the tile's decision relay
-in ``T(k)+16+m+D`` and in the top's merge register in ``T(k)+17+m+D``. With
+at a west tile's east edge in cycle ``T(k)+15+m+D``, in its column's decision
+relay in ``T(k)+16+m+D`` and in the top's merge register in ``T(k)+17+m+D``.
+An east tile has it at its east edge in ``T(k)+16+m+D``, from which it goes to
+the merge register directly, in the same ``T(k)+17+m+D``. With
 the stagger above, the 16 engines in
 flight report in 16 different four-cycle frames of every 64 cycles. At most
 one report reaches the adaptation unit in a frame, and an assertion in the top
@@ -287,8 +294,12 @@ Output buffer
 
 Two ``fakeram7_256x32`` macros are the two banks of the decision buffer, word
 ``w`` of slot ``k`` in bank ``w mod 2`` at address ``{k mod 32, w div 2}``.
-Each tile's outputs pass a decision relay of their own and are then merged
-with an OR into the merge register at the east end. Word ``w`` is written
+The outputs of each column's two tiles are joined by an OR where they leave
+the column, since the two never drive a valid word or report in the same cycle
+and an idle tile drives zeros (assertions in the join check both). The west
+columns' joined buses pass a decision relay, and the east columns' go to the
+merge register directly; the four are merged with an OR into the merge
+register at the east end. Word ``w`` is written
 from it in cycle ``T(k)+48+D+16w+d(w)``. A fixed table,
 counted in the *output phase* ``r`` (0 in cycle ``T(k)+L-3`` of every slot,
 where ``L`` is the latency below), places the 14 writes and the 14 reads of
@@ -363,7 +374,8 @@ f1     ``|e|`` with ``e = y - (mean_q >>> 6)``; the variance's decay term
 f2     ``e*e``; new mean; new variance at full width
 f3     saturation; table write; conversion to the tile entry
 f4     broadcast register holds the entry
-f5     broadcast relay holds the entry, at the tiles' north edges
+f5     first broadcast stage holds the entry, at the west tiles' north edges
+f6     second broadcast stage holds the entry, at the east tiles' north edges
 =====  ===================================================================
 
 With ``y`` the reported sample::
@@ -390,8 +402,9 @@ which is the natural log of the variance in metric units, from 0 to 5. The
 nominal entry (mean ``64 L``, variance 1,024) converts to the tile's reset
 value.
 
-The new entry is at the tiles' north edges in ``f5`` and is used by select
-stages from ``f0+7`` on. For the engine whose report started the frame
+The new entry is at the west tiles' north edges in ``f5`` and is used by their
+select stages from ``f0+7`` on; the east tiles, one cycle behind, have it in
+``f6`` and use it from ``f0+8``, at the same select stage of each engine. For the engine whose report started the frame
 (symbol ``m`` of slot ``k``, with ``f0 = T(k)+17+m+D``) that is its select
 stage of symbol ``16+m+D``. The output is bit-exact to the model, so the
 model must take the update at the same select stage. The next frame reads the
@@ -407,7 +420,8 @@ since the tiles reset to the same values.
 **Ring slot.** The ring's table accesses use cycle ``f1`` of a frame. A read
 there returns the table after the writes of all earlier frames. A ring write
 there writes the table and loads the broadcast register in the same cycle,
-so the entry is at the tiles' north edges in ``f1+2`` and used from ``f1+4``.
+so the entry is at the west tiles' north edges in ``f1+2`` and used from
+``f1+4`` (``f1+3`` and ``f1+5`` at the east tiles).
 Ring writes to the table are accepted only while adaptation is off (both the
 ``CONTROL.adapt`` bit and the effective enable are 0), so a ring write and a
 frame's write never meet.
@@ -422,9 +436,10 @@ as a change, a write of the same value too. The boundary before slot ``S``
 is the end of ``T(S)+1``. The effective enable then applies to frames whose
 ``f0`` is in or after the new slot's first cycle, ``T(S)+2``. The effective
 thresholds pass the top's threshold register and the broadcast relay and are
-on the tiles' ``tbl_thresh`` from ``T(S)+4``. Slot ``S`` has its
-``feed_start`` in ``T(S)+6`` and slot ``S-1`` in ``T(S)-10``, so slot ``S``
-is the first slot sliced with them. ``CHANGE_SLOT`` records the slot number
+on the west tiles' ``tbl_thresh`` from ``T(S)+4``. Slot ``S`` has its
+``feed_start`` there in ``T(S)+6`` and slot ``S-1`` in ``T(S)-10``; the east
+tiles see all three one cycle later. So slot ``S`` is the first slot sliced
+with them in every tile. ``CHANGE_SLOT`` records the slot number
 ``S`` of the last boundary at which a staged write took effect. The staging
 applies while the grid is unarmed too, at the free-running phase, and
 ``CHANGE_SLOT`` then records the held slot count. If the grid arms at a
@@ -528,47 +543,70 @@ register                   from                   to                      bits  
 arm relay                  arm decision, west     east copy               1      yes
 re-arm relay               re-arm decision, east  west copy               1      yes
 drop pulse                 keep decision, west    drop counter, east      1      yes
-feed relay                 feed register          every tile, west edge   176    strobes only
-decision relay, per tile   tile's east edge       OR in the merge         47     valid bits only
-                                                  register
-broadcast relay            broadcast and          every tile, north edge  46     ``tbl_write``,
-                           threshold registers                                   thresholds
+feed relay, first stage    feed register          west columns' tiles,    176    strobes only
+                                                  second stage
+feed relay, second stage   first stage            east columns' tiles     144    strobes only
+broadcast relay, first     broadcast and          west columns' tiles,    46     ``tbl_write``,
+stage                      threshold registers    second stage                   thresholds
+broadcast relay, second    first stage            east columns' tiles     46     ``tbl_write``,
+stage                                                                            thresholds
+decision relay, per west   OR of the column's     OR in the merge         47     valid bits only
+column                     two tiles              register
 =========================  =====================  ======================  =====  ===============
 
-The feed relay holds ``feed_data`` (112 bits) and the four strobes of all 16
-engines, and is one stage for all tiles. The broadcast relay holds
-``tbl_write``, ``tbl_index``, ``tbl_entry`` and ``tbl_thresh``, and every tile
-takes it in the same cycle. The thresholds reset to their reset values and the
-other control bits to 0.
+The first feed stage holds ``feed_data`` (112 bits) and the four strobes of
+all 16 engines; the second holds the data again and the strobes of the east
+tiles' eight engines (4 to 7 and 12 to 15). The broadcast stages hold
+``tbl_write``, ``tbl_index``, ``tbl_entry`` and ``tbl_thresh``. The
+thresholds reset to their reset values and the other control bits to 0.
 
-Each relay is meant to sit near the middle of its span. With the tiles'
-west edges between 57 and 404 um and their east edges between 163 and
-510 um (see `Floorplan`_), that gives these longest one-cycle wires:
+A west tile (columns 0 and 1, tiles 0, 1, 4 and 5) takes the feed and the
+broadcast through one stage and sends its outputs through its column's
+decision relay. An east tile (columns 2 and 3, tiles 2, 3, 6 and 7) takes
+both through two stages and sends its outputs to the merge register in the
+same cycle. Every tile thus has two register stages between the feed
+register and the merge register and one between the broadcast register and
+its own north edge counted from its own feed, so the east tiles run one
+cycle behind the west ones and the latency, the merge schedule and the
+adaptation's frames are those of a single stage everywhere. The two tiles of
+a column are joined by an OR where their buses leave the column
+(``mlse_column_join``); the assertions ``column_word_exclusive``,
+``column_report_exclusive`` and ``column_idle_zero`` there check that the two
+never drive in the same cycle and that an idle tile drives zeros.
 
-* the feed relay, near x = 230 um in the row channel, about 180 um from the
-  feed register and about 175 um from the farthest tile;
-* the decision relay of a west-column tile, halfway between the tile's east
-  edge and the merge register, about 180 um from each, and less for the
-  other columns;
-* the broadcast relay, near the middle of the row channel, about 240 um from
-  the adaptation unit and from the farthest tile;
+The stages are arranged so that no stretch of the row channel carries a bus
+twice. top-a7, with one feed stage in the middle of the channel, carried the
+feed bus twice between the feed register and that stage (in to the stage and
+back out to the west columns), beside the broadcast and each west tile's
+outputs, about 450 wires against about 430 tracks, and its global route did
+not converge. With the tiles' west edges between 57 and 404 um and their east
+edges between 163 and 510 um (see `Floorplan`_), the stages sit as follows,
+which gives these longest one-cycle wires:
+
+* the first feed stage at the channel's west end, over the first column,
+  about 215 um from the second stage and from the second column's far edge;
+* the second feed stage in the gap between the second and third column,
+  about 230 um from the farthest east tile;
+* the first broadcast stage halfway between the adaptation unit and the
+  first column, about 235 um from each; the second in the gap between the
+  third and fourth column, about 110 um from the first and from the farthest
+  east tile;
+* a west column's decision relay halfway between the column's east edge and
+  the merge register, about 180 um from each; an east column's outputs reach
+  the merge register in about 235 um;
 * the arm, re-arm and drop relays, near the middle, about 250 um from each
   end.
 
 None of these is much more than half of the 546 um die. The flow holds none
 of these registers in place, because regions at the top stopped the placer
 before (top-p1: DPL-0036 and GPL-0305). A wire-length placer has no reason to
-put a relay in the middle. The feed relay's output net is as long wherever
-it sits between its loads, and its input net is shortest next to the west
-column. The top's placement run must therefore report where each relay
-lands, and a relay left at an end needs a placement guide.
+put a relay in the middle, so the flow moves each group to its place after
+global placement (``flow/top/relays.tcl``) and reports where it put it.
 
-The row channel is 9.72 um high (top-p1), which gives about 600 horizontal
-tracks on M2, M4 and M6. Just west of the feed relay it carries the feed bus
-twice (176 wires in from the feed register and 144 back out to the two west
-columns), the outputs of the two west-column tiles (94) and the broadcast
-(46), about 460 signal wires besides the clock trunk and the scan chains.
-That margin is thin. No global route of the top with the relays has been run.
+Counted along the channel, the heaviest stretch is now over the fourth column:
+the second feed stage's data and the fourth column's strobes (128), both
+broadcast stages (92) and the four columns' joined outputs (188), about 408
+wires. Over the first column it is about 270, where it was about 450.
 
 Resets
 ======
@@ -633,7 +671,11 @@ Latency
 Counting each register from the cycle in which the first sample of a segment
 is on the port (cycle 0), the first decision of the segment is on the port
 in cycle 258, and the latency is ``L = 246 + D``, 258 for ``D`` = 12 (262 for
-16).
+16). The table follows a segment through a west tile; through an east tile
+the second feed stage ends cycle 5, the tile's registers come one cycle
+later (tile edge register 6, tile output register 266), and the tile output
+goes to the merge register without a relay, so from the merge register on the
+two are the same.
 
 ============================================  ============
 register                                      end of cycle
@@ -643,7 +685,7 @@ grid register                                 1
 buffer write                                  2
 buffer read                                   3
 feed register beside the macros               4
-feed relay                                    5
+feed relay, first stage                       5
 tile edge register                            6
 engine word register, symbol 0                7
 select                                        8
@@ -654,7 +696,7 @@ exchange, symbol 250 (``238+D``)              262
 best-state select and decision, symbol 239    263
 word 13 packed                                264
 tile output register                          265
-decision relay                                266
+column's decision relay                       266
 top merge register                            267
 buffer write, word 13                         268
 buffer read, word 13                          269
@@ -704,10 +746,10 @@ top's 119,810 um2 and the tile's 10,173 um2 are within the die-area limits of
 of at most 10 um between them. The bottom row is placed R0 and the top row
 MX, so every tile's north edge faces the channel between the rows, and its
 west inputs and east outputs sit near that channel. The channel carries the
-feed bus from the feed register through the feed relay to every tile, each
-tile's outputs through its own decision relay to the merge register at the
-east end, the broadcast bus through its relay, the grid's event relays, the
-clock trunk and the scan chains. Nothing horizontal is routed over the
+feed bus from the feed register through the feed relay's two stages to the
+tiles, each column's joined outputs to the merge register at the east end
+(through a relay for the two west columns), the broadcast bus through its two
+stages, the grid's event relays, the clock trunk and the scan chains. Nothing horizontal is routed over the
 tiles, since they use up to M6 and the top's only other signal layer, M7,
 runs vertically.
 
@@ -739,8 +781,9 @@ Timing budgets
 ==============
 
 Each tile input is driven by a top register, and each tile output reaches a
-top register, across the channel. These registers are the feed relay, the
-broadcast relay and the tile's own decision relay, and with the relays placed
+top register, across the channel. These registers are the feed relay's
+stages, the broadcast relay's stages, and the column's decision relay or
+the merge register, and with the relays placed
 as `Cross-die relays`_ describes, none of these wires is longer than about
 250 um. The 1,054 ps are shared as follows.
 
@@ -808,11 +851,11 @@ after the two engines. The total of measure-r1 is eight routed tiles of
 cells, which counts a smaller set of cells. The difference has not been
 broken down.
 
-The relays and the second copy of the counters add about 740 flip-flops to
-the top's own logic (114 in the port register, 176 in the feed relay, 376 in
-the decision relays, 46 in the broadcast relay and 32 in the east copy and
-the event registers), counted from the RTL. The top with the relays has not
-been synthesized yet.
+The relays and the second copy of the counters add about 650 flip-flops to
+the top's own logic (114 in the port register, 176 and 144 in the feed
+relay's stages, 94 in the two west columns' decision relays, 92 in the
+broadcast relay's stages and 32 in the east copy and the event registers,
+about 650 in all), counted from the RTL.
 
 The survivor depth moves a tile by 417 cells between 12 and 16, and is set
 to 12, the setting nearest the estimate.

@@ -6,7 +6,9 @@
 module mlse_output_buffer
   import mlse_pkg::*;
 #(
-  parameter int DEPTH = SURVIVOR_DEPTH
+  parameter int DEPTH = SURVIVOR_DEPTH,
+  // buses into the merge register (one per tile column at the top)
+  parameter int SOURCES = TILES
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -14,11 +16,11 @@ module mlse_output_buffer
   input  logic [3:0]               phase,
   input  logic [4:0]               slot,
   input  logic                     arm_event,
-  input  logic [TILES-1:0][31:0]   tile_word,
-  input  logic [TILES-1:0]         tile_word_valid,
-  input  logic [TILES-1:0]         tile_report_valid,
-  input  logic [TILES-1:0][5:0]    tile_report_index,
-  input  logic [TILES-1:0][SAMPLE_BITS-1:0] tile_report_sample,
+  input  logic [SOURCES-1:0][31:0]   tile_word,
+  input  logic [SOURCES-1:0]         tile_word_valid,
+  input  logic [SOURCES-1:0]         tile_report_valid,
+  input  logic [SOURCES-1:0][5:0]    tile_report_index,
+  input  logic [SOURCES-1:0][SAMPLE_BITS-1:0] tile_report_sample,
   output logic                     report_valid,
   output logic [5:0]               report_index,
   output logic [SAMPLE_BITS-1:0]   report_sample,
@@ -153,7 +155,7 @@ module mlse_output_buffer
     tile_report_valid_or = 1'b0;
     tile_report_index_or = '0;
     tile_report_sample_or = '0;
-    for (int t = 0; t < TILES; t++) begin
+    for (int t = 0; t < SOURCES; t++) begin
       tile_word_or = tile_word_or | tile_word[t];
       tile_word_valid_or = tile_word_valid_or | tile_word_valid[t];
       tile_report_valid_or = tile_report_valid_or | tile_report_valid[t];

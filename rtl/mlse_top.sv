@@ -22,6 +22,16 @@ module mlse_top
   output logic [TOP_SCAN_CHAINS-1:0] scan_out
 );
 
+  // Tile t sits in column t mod 4, the south tile of a column first. The
+  // west columns (0 and 1) take the feed and the broadcast through one relay
+  // and send their decisions through one; the east columns (2 and 3) take
+  // the feed and the broadcast through two and send their decisions to the
+  // merge register directly. Every tile thus sees the same two stages from
+  // the feed register to the merge register, and the east tiles run one
+  // cycle behind the west ones, with their broadcast one cycle later too.
+  localparam int COLUMNS = 4;
+  localparam int EAST_ENGINES = ENGINES / 2;
+
   // {t2, t1, t0} = {32, 0, -32}
   localparam logic [THRESH_BITS-1:0] THRESHOLDS_RESET = {7'd32, 7'd0, 7'h60};
 
@@ -60,17 +70,22 @@ module mlse_top
   logic [ENGINES-1:0]           relay_load;
   logic [ENGINES-1:0]           relay_keep;
   logic [ENGINES-1:0]           relay_mark;
+  logic [WORD_BITS-1:0]         relay_east_data;
+  logic [EAST_ENGINES-1:0]      relay_east_start;
+  logic [EAST_ENGINES-1:0]      relay_east_load;
+  logic [EAST_ENGINES-1:0]      relay_east_keep;
+  logic [EAST_ENGINES-1:0]      relay_east_mark;
 
   logic [TILES-1:0][31:0]       tile_word;
   logic [TILES-1:0]             tile_word_valid;
   logic [TILES-1:0]             tile_report_valid;
   logic [TILES-1:0][5:0]        tile_report_index;
   logic [TILES-1:0][SAMPLE_BITS-1:0] tile_report_sample;
-  logic [TILES-1:0][31:0]       relay_word;
-  logic [TILES-1:0]             relay_word_valid;
-  logic [TILES-1:0]             relay_report_valid;
-  logic [TILES-1:0][5:0]        relay_report_index;
-  logic [TILES-1:0][SAMPLE_BITS-1:0] relay_report_sample;
+  logic [COLUMNS-1:0][31:0]     column_word;
+  logic [COLUMNS-1:0]           column_word_valid;
+  logic [COLUMNS-1:0]           column_report_valid;
+  logic [COLUMNS-1:0][5:0]      column_report_index;
+  logic [COLUMNS-1:0][SAMPLE_BITS-1:0] column_report_sample;
   logic [TILES-1:0][TILE_SCAN_CHAINS-1:0] tile_scan_out;
   logic                         unused_scan_in;
 
@@ -85,6 +100,10 @@ module mlse_top
   logic [5:0]                   relay_tbl_index;
   logic [ENTRY_BITS-1:0]        relay_tbl_entry;
   logic [THRESH_BITS-1:0]       relay_thresholds;
+  logic                         relay_east_tbl_write;
+  logic [5:0]                   relay_east_tbl_index;
+  logic [ENTRY_BITS-1:0]        relay_east_tbl_entry;
+  logic [THRESH_BITS-1:0]       relay_east_thresholds;
   logic                         load_done;
 
   logic                         rearm_pending;
@@ -186,10 +205,14 @@ module mlse_top
   );
 
   // feed relay
-  // One register stage between the feed register at the west end and the
-  // tiles, so that neither half of the path spans the die.
+  // The first stage sits at the west end of the row channel and feeds the
+  // west columns and the second stage, which sits between the second and the
+  // third column and feeds the east columns. The bus runs along the channel
+  // once. The second stage holds the strobes of the east tiles' engines only
+  // (engines 4 to 7 and 12 to 15), in engine order.
   always_ff @(posedge clk) begin
     relay_data <= feed_data;
+    relay_east_data <= relay_data;
   end
 
   always_ff @(posedge clk) begin
@@ -198,27 +221,44 @@ module mlse_top
       relay_load <= '0;
       relay_keep <= '0;
       relay_mark <= '0;
+      relay_east_start <= '0;
+      relay_east_load <= '0;
+      relay_east_keep <= '0;
+      relay_east_mark <= '0;
     end else begin
       relay_start <= feed_start;
       relay_load <= feed_load;
       relay_keep <= feed_keep;
       relay_mark <= feed_mark;
+      relay_east_start <= {relay_start[15:12], relay_start[7:4]};
+      relay_east_load <= {relay_load[15:12], relay_load[7:4]};
+      relay_east_keep <= {relay_keep[15:12], relay_keep[7:4]};
+      relay_east_mark <= {relay_mark[15:12], relay_mark[7:4]};
     end
   end
 
   // broadcast relay
+  // The first stage, near the middle of the row channel, feeds the west
+  // columns and the second stage, which feeds the east columns one cycle
+  // later, as their feed.
   always_ff @(posedge clk) begin
     relay_tbl_index <= tbl_index;
     relay_tbl_entry <= tbl_entry;
+    relay_east_tbl_index <= relay_tbl_index;
+    relay_east_tbl_entry <= relay_tbl_entry;
   end
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       relay_tbl_write <= 1'b0;
       relay_thresholds <= THRESHOLDS_RESET;
+      relay_east_tbl_write <= 1'b0;
+      relay_east_thresholds <= THRESHOLDS_RESET;
     end else begin
       relay_tbl_write <= tbl_write;
       relay_thresholds <= tile_thresholds;
+      relay_east_tbl_write <= relay_tbl_write;
+      relay_east_thresholds <= relay_thresholds;
     end
   end
 
@@ -273,15 +313,15 @@ module mlse_top
   mlse_tile u_tile_2 (
     .clk               (clk),
     .rst_n             (tile_rst_n),
-    .feed_data         (relay_data),
-    .feed_start        (relay_start[5:4]),
-    .feed_load         (relay_load[5:4]),
-    .feed_keep         (relay_keep[5:4]),
-    .feed_mark         (relay_mark[5:4]),
-    .tbl_write         (relay_tbl_write),
-    .tbl_index         (relay_tbl_index),
-    .tbl_entry         (relay_tbl_entry),
-    .tbl_thresh        (relay_thresholds),
+    .feed_data         (relay_east_data),
+    .feed_start        (relay_east_start[1:0]),
+    .feed_load         (relay_east_load[1:0]),
+    .feed_keep         (relay_east_keep[1:0]),
+    .feed_mark         (relay_east_mark[1:0]),
+    .tbl_write         (relay_east_tbl_write),
+    .tbl_index         (relay_east_tbl_index),
+    .tbl_entry         (relay_east_tbl_entry),
+    .tbl_thresh        (relay_east_thresholds),
     .dec_word          (tile_word[2]),
     .dec_word_valid    (tile_word_valid[2]),
     .dec_report_valid  (tile_report_valid[2]),
@@ -296,15 +336,15 @@ module mlse_top
   mlse_tile u_tile_3 (
     .clk               (clk),
     .rst_n             (tile_rst_n),
-    .feed_data         (relay_data),
-    .feed_start        (relay_start[7:6]),
-    .feed_load         (relay_load[7:6]),
-    .feed_keep         (relay_keep[7:6]),
-    .feed_mark         (relay_mark[7:6]),
-    .tbl_write         (relay_tbl_write),
-    .tbl_index         (relay_tbl_index),
-    .tbl_entry         (relay_tbl_entry),
-    .tbl_thresh        (relay_thresholds),
+    .feed_data         (relay_east_data),
+    .feed_start        (relay_east_start[3:2]),
+    .feed_load         (relay_east_load[3:2]),
+    .feed_keep         (relay_east_keep[3:2]),
+    .feed_mark         (relay_east_mark[3:2]),
+    .tbl_write         (relay_east_tbl_write),
+    .tbl_index         (relay_east_tbl_index),
+    .tbl_entry         (relay_east_tbl_entry),
+    .tbl_thresh        (relay_east_thresholds),
     .dec_word          (tile_word[3]),
     .dec_word_valid    (tile_word_valid[3]),
     .dec_report_valid  (tile_report_valid[3]),
@@ -365,15 +405,15 @@ module mlse_top
   mlse_tile u_tile_6 (
     .clk               (clk),
     .rst_n             (tile_rst_n),
-    .feed_data         (relay_data),
-    .feed_start        (relay_start[13:12]),
-    .feed_load         (relay_load[13:12]),
-    .feed_keep         (relay_keep[13:12]),
-    .feed_mark         (relay_mark[13:12]),
-    .tbl_write         (relay_tbl_write),
-    .tbl_index         (relay_tbl_index),
-    .tbl_entry         (relay_tbl_entry),
-    .tbl_thresh        (relay_thresholds),
+    .feed_data         (relay_east_data),
+    .feed_start        (relay_east_start[5:4]),
+    .feed_load         (relay_east_load[5:4]),
+    .feed_keep         (relay_east_keep[5:4]),
+    .feed_mark         (relay_east_mark[5:4]),
+    .tbl_write         (relay_east_tbl_write),
+    .tbl_index         (relay_east_tbl_index),
+    .tbl_entry         (relay_east_tbl_entry),
+    .tbl_thresh        (relay_east_thresholds),
     .dec_word          (tile_word[6]),
     .dec_word_valid    (tile_word_valid[6]),
     .dec_report_valid  (tile_report_valid[6]),
@@ -388,15 +428,15 @@ module mlse_top
   mlse_tile u_tile_7 (
     .clk               (clk),
     .rst_n             (tile_rst_n),
-    .feed_data         (relay_data),
-    .feed_start        (relay_start[15:14]),
-    .feed_load         (relay_load[15:14]),
-    .feed_keep         (relay_keep[15:14]),
-    .feed_mark         (relay_mark[15:14]),
-    .tbl_write         (relay_tbl_write),
-    .tbl_index         (relay_tbl_index),
-    .tbl_entry         (relay_tbl_entry),
-    .tbl_thresh        (relay_thresholds),
+    .feed_data         (relay_east_data),
+    .feed_start        (relay_east_start[7:6]),
+    .feed_load         (relay_east_load[7:6]),
+    .feed_keep         (relay_east_keep[7:6]),
+    .feed_mark         (relay_east_mark[7:6]),
+    .tbl_write         (relay_east_tbl_write),
+    .tbl_index         (relay_east_tbl_index),
+    .tbl_entry         (relay_east_tbl_entry),
+    .tbl_thresh        (relay_east_thresholds),
     .dec_word          (tile_word[7]),
     .dec_word_valid    (tile_word_valid[7]),
     .dec_report_valid  (tile_report_valid[7]),
@@ -412,38 +452,87 @@ module mlse_top
   assign scan_out = {{(TOP_SCAN_CHAINS - 2 * TILES){1'b0}}, tile_scan_out};
   assign unused_scan_in = ^scan_in[TOP_SCAN_CHAINS-1:2*TILES];
 
-  // decision and report relay
-  // Each tile's outputs pass a register of their own on the way east, ahead
-  // of the OR in the merge register.
-  always_ff @(posedge clk) begin
-    relay_word <= tile_word;
-    relay_report_index <= tile_report_index;
-    relay_report_sample <= tile_report_sample;
-  end
+  // decision and report outputs
+  // Each column's two tiles are joined by an OR where the bus leaves the
+  // column. The west columns' buses pass a relay register on their way east;
+  // the east columns', one cycle behind, go to the merge register directly.
+  mlse_column_join #(.RELAY(1'b1)) u_join_0 (
+    .clk                (clk),
+    .rst_n              (core_rst_n),
+    .test_mode          (test_mode),
+    .tile_word          ({tile_word[4], tile_word[0]}),
+    .tile_word_valid    ({tile_word_valid[4], tile_word_valid[0]}),
+    .tile_report_valid  ({tile_report_valid[4], tile_report_valid[0]}),
+    .tile_report_index  ({tile_report_index[4], tile_report_index[0]}),
+    .tile_report_sample ({tile_report_sample[4], tile_report_sample[0]}),
+    .word               (column_word[0]),
+    .word_valid         (column_word_valid[0]),
+    .report_valid       (column_report_valid[0]),
+    .report_index       (column_report_index[0]),
+    .report_sample      (column_report_sample[0])
+  );
 
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      relay_word_valid <= '0;
-      relay_report_valid <= '0;
-    end else begin
-      relay_word_valid <= tile_word_valid;
-      relay_report_valid <= tile_report_valid;
-    end
-  end
+  mlse_column_join #(.RELAY(1'b1)) u_join_1 (
+    .clk                (clk),
+    .rst_n              (core_rst_n),
+    .test_mode          (test_mode),
+    .tile_word          ({tile_word[5], tile_word[1]}),
+    .tile_word_valid    ({tile_word_valid[5], tile_word_valid[1]}),
+    .tile_report_valid  ({tile_report_valid[5], tile_report_valid[1]}),
+    .tile_report_index  ({tile_report_index[5], tile_report_index[1]}),
+    .tile_report_sample ({tile_report_sample[5], tile_report_sample[1]}),
+    .word               (column_word[1]),
+    .word_valid         (column_word_valid[1]),
+    .report_valid       (column_report_valid[1]),
+    .report_index       (column_report_index[1]),
+    .report_sample      (column_report_sample[1])
+  );
+
+  mlse_column_join #(.RELAY(1'b0)) u_join_2 (
+    .clk                (clk),
+    .rst_n              (core_rst_n),
+    .test_mode          (test_mode),
+    .tile_word          ({tile_word[6], tile_word[2]}),
+    .tile_word_valid    ({tile_word_valid[6], tile_word_valid[2]}),
+    .tile_report_valid  ({tile_report_valid[6], tile_report_valid[2]}),
+    .tile_report_index  ({tile_report_index[6], tile_report_index[2]}),
+    .tile_report_sample ({tile_report_sample[6], tile_report_sample[2]}),
+    .word               (column_word[2]),
+    .word_valid         (column_word_valid[2]),
+    .report_valid       (column_report_valid[2]),
+    .report_index       (column_report_index[2]),
+    .report_sample      (column_report_sample[2])
+  );
+
+  mlse_column_join #(.RELAY(1'b0)) u_join_3 (
+    .clk                (clk),
+    .rst_n              (core_rst_n),
+    .test_mode          (test_mode),
+    .tile_word          ({tile_word[7], tile_word[3]}),
+    .tile_word_valid    ({tile_word_valid[7], tile_word_valid[3]}),
+    .tile_report_valid  ({tile_report_valid[7], tile_report_valid[3]}),
+    .tile_report_index  ({tile_report_index[7], tile_report_index[3]}),
+    .tile_report_sample ({tile_report_sample[7], tile_report_sample[3]}),
+    .word               (column_word[3]),
+    .word_valid         (column_word_valid[3]),
+    .report_valid       (column_report_valid[3]),
+    .report_index       (column_report_index[3]),
+    .report_sample      (column_report_sample[3])
+  );
 
   // output buffer
-  mlse_output_buffer u_output_buffer (
+  mlse_output_buffer #(.SOURCES(COLUMNS)) u_output_buffer (
     .clk                (clk),
     .rst_n              (core_rst_n),
     .test_mode          (test_mode),
     .phase              (east_phase),
     .slot               (east_slot[4:0]),
     .arm_event          (east_arm_event),
-    .tile_word          (relay_word),
-    .tile_word_valid    (relay_word_valid),
-    .tile_report_valid  (relay_report_valid),
-    .tile_report_index  (relay_report_index),
-    .tile_report_sample (relay_report_sample),
+    .tile_word          (column_word),
+    .tile_word_valid    (column_word_valid),
+    .tile_report_valid  (column_report_valid),
+    .tile_report_index  (column_report_index),
+    .tile_report_sample (column_report_sample),
     .report_valid       (report_valid),
     .report_index       (report_index),
     .report_sample      (report_sample),

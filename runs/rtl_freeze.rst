@@ -52,6 +52,10 @@ the west copy's re-arm register holds the inverse          top-a1 -150.4 ps: syn
                                                            re-arm registers into one flop
 arm and re-arm decided from the copies' registered         top-a2 -166.5 ps: an arriving event fed the other
 state; the ring hands over its pending re-arm flag         end's decision through the copy
+the feed and broadcast in two stages for the east columns  top-a7: global route did not converge in the row
+and one for the west, each column's two tiles joined by    channel, where the feed bus ran twice (in to a
+an OR, a decision relay for the west columns only; the     mid-die relay and back to the west columns),
+east tiles run one cycle behind, latency stays 258         about 450 wires against about 430 tracks
 =========================================================  ==================================================
 
 The plan's Cross-die relays section and the Design review record (section

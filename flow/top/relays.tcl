@@ -10,18 +10,6 @@
 
 source [file join [file dirname [info script]] geometry.tcl]
 
-# Index of the tile that a relay bit belongs to, from its register name, in
-# which the database escapes the brackets
-proc top_relay_tile {name width} {
-    if {[regexp {\[(\d+)\\?\]\\?\[\d+\\?\]} $name -> tile]} {
-        return $tile
-    }
-    if {[regexp {\[(\d+)\\?\]} $name -> bit]} {
-        return [expr {$bit / $width}]
-    }
-    return 0
-}
-
 # The gates between the synchronizer and the core reset's fan-out (the
 # inverter and the test-mode select), found by following single-output cells
 # forward until a net fans out widely, so that they move with the flops.
@@ -114,23 +102,23 @@ proc top_place_relays {} {
     set feed_source [expr {$input_east + $input_width}]
     set east_logic [expr {$output_x - 10.0}]
 
-    # Tile column of each relay bit
-    set widths {word 32 word_valid 1 report_valid 1 report_index 6 report_sample 7}
-
-    set groups {feed {} broadcast {} events {} reset {}}
-    for {set column 0} {$column < 4} {incr column} {
-        dict set groups decision_$column {}
-    }
+    set groups {feed {} feed_east {} broadcast {} broadcast_east {} events {} reset {} decision_0 {} decision_1 {}}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
         if {[regexp {^relay_(data|start|load|keep|mark)[\\\[$]} $name]} {
             dict lappend groups feed $inst
+        } elseif {[regexp {^relay_east_(data|start|load|keep|mark)[\\\[$]} $name]} {
+            dict lappend groups feed_east $inst
         } elseif {[regexp {^relay_(tbl_write|tbl_index|tbl_entry|thresholds)[\\\[$]} $name]} {
             dict lappend groups broadcast $inst
-        } elseif {[regexp {^relay_(word_valid|word|report_valid|report_index|report_sample)[\\\[$]} $name -> kind]} {
-            set tile [top_relay_tile $name [dict get $widths $kind]]
-            dict lappend groups decision_[expr {$tile % 4}] $inst
+        } elseif {[regexp {^relay_east_(tbl_write|tbl_index|tbl_entry|thresholds)[\\\[$]} $name]} {
+            dict lappend groups broadcast_east $inst
+        } elseif {[regexp {^u_join_([01])/(relay_)?(word_valid|word|report_valid|report_index|report_sample)[\\\[$]} $name -> column]} {
+            # synthesis names a relay register after the output that it drives
+            dict lappend groups decision_$column $inst
+        } elseif {[regexp {^u_join_[23]/} $name]} {
+            utl::error FLW 1122 "An east column's join has a register ($name), which synthesis should have removed"
         } elseif {[regexp {^(u_grid_east/(arm_relay|rearm_west_n)|u_grid/drop_pulse)[\\\[$]} $name]} {
             dict lappend groups events $inst
         } elseif {[regexp {^(u_core_reset/|tile_rst_n[\\\[$])} $name]} {
@@ -138,21 +126,31 @@ proc top_place_relays {} {
         }
     }
 
-    # Targets: the middle of each group's path along the channel
-    set last_column [lindex $columns end]
+    # Targets along the channel. The first feed stage sits at the channel's
+    # west end, over the first column, so that the feed bus runs east once:
+    # from there it feeds the west columns and the second stage, which sits
+    # in the gap between the second and the third column and feeds the east
+    # columns. The first broadcast stage sits halfway between the adaptation
+    # unit and the first column, the second in the gap between the third and
+    # the fourth column. A west column's decision relay sits halfway between
+    # the column's east edge and the merge register.
+    set west_gap [expr {([lindex $columns 1] + $tile_width + [lindex $columns 2]) / 2.0}]
+    set east_gap [expr {([lindex $columns 2] + $tile_width + [lindex $columns 3]) / 2.0}]
     set targets [dict create \
-        feed [expr {($feed_source + $last_column) / 2.0}] \
-        broadcast [expr {($east_logic + [lindex $columns 0] + $tile_width / 2.0) / 2.0}] \
+        feed [expr {[lindex $columns 0] + 12.0}] \
+        feed_east $west_gap \
+        broadcast [expr {($east_logic + [lindex $columns 0]) / 2.0}] \
+        broadcast_east $east_gap \
         events [expr {($feed_source + $east_logic) / 2.0}] \
         reset [expr {($feed_source + $east_logic) / 2.0 + 8.0}]]
-    for {set column 0} {$column < 4} {incr column} {
+    for {set column 0} {$column < 2} {incr column} {
         set tile_east [expr {[lindex $columns $column] + $tile_width}]
-        dict set targets decision_$column [expr {min(($tile_east + $east_logic) / 2.0, $east_logic)}]
+        dict set targets decision_$column [expr {($tile_east + $east_logic) / 2.0}]
     }
 
-    # The feed sits just below the axis and the broadcast just above, so that
-    # the two blocks that overlap in x share the channel's height.
-    set offsets {feed -2.5 broadcast 2.5 events 0.0 reset 0.0}
+    # Feed and decision stages sit just below the axis and broadcast stages
+    # just above, so that blocks that overlap in x share the channel's height.
+    set offsets {feed -2.5 feed_east -2.5 broadcast 2.5 broadcast_east 2.5 decision_0 -2.5 decision_1 -2.5 events 0.0 reset 0.0}
     dict for {group insts} $groups {
         set x [dict get $targets $group]
         set y [expr {$axis + ([dict exists $offsets $group] ? [dict get $offsets $group] : 0.0)}]
@@ -164,7 +162,11 @@ proc top_place_relays {} {
             set insts [concat $insts [top_reset_drivers $insts]]
         }
         top_place_block $insts $x $y $height
-        top_follow_inputs $insts
+        # A decision relay's D gate is its column's OR, which belongs where
+        # the two tiles' buses meet; moving it would carry both buses along.
+        if {![string match decision_* $group]} {
+            top_follow_inputs $insts
+        }
         utl::info FLW 1121 [format "Relay group %-11s %4d registers at x %.1f um, y %.1f um" $group [llength $insts] $x $y]
     }
 }
