@@ -35,6 +35,7 @@ top-a4      top       12     clock tree       -215.3    not read  +10.0       no
 top-a5      top       12     clock tree       -349.6    not read  +9.8        not run   reset select left east
 top-a6      top       12     clock tree       -39.6     not read  +9.9        not run   relay reset gate left east
 top-a7      top       12     global route     -11.5     not read  +10.0       overflow  546.48 x 219.24 um, 2.49:1
+top-a8      top       12     global route     -6.05     not read  +9.7        overflow  two-stage relays, column OR
 ==========  ========  =====  ===============  ========  ========  ==========  ========  ===========================
 
 The top's runs from top-r1 to top-s2 use the views of tile-r1, and top-a1

@@ -240,3 +240,70 @@ between its two sides in top-a7 and took 19 buffers and 712 ps of insertion
 where two buffers would have served; it now pads only the side that was
 early at the start (on top-r3's tree, 4 buffers, ending 15 ps past), which
 no run of the new top has used yet.
+
+top-a8: relays in two stages, the channel still overflows
+---------------------------------------------------------
+
+The RTL change that top-a7 called for (commit "Top: feed and broadcast in
+one stage to the west columns and two to the east ...", plan section
+Relays): the feed's first stage at the channel's west end over the first
+column, its second in the gap between the second and third column, the
+broadcast's stages halfway along and in the gap between the third and fourth
+column, each column's two tiles joined by an OR, and a decision relay for the
+two west columns only. The relay script placed the groups as planned:
+
+===============  =========  ========  ========
+group            registers  x, um     y, um
+===============  =========  ========  ========
+feed             176        69.0      107.1
+feed_east        144        283.6     107.1
+broadcast        46         292.0     112.1
+broadcast_east   46         399.4     112.1
+decision_0       47         344.9     107.1
+decision_1       47         402.8     107.1
+events, reset    3, 18      288.9     109.6
+===============  =========  ========  ========
+
+At the clock tree (flow's own timing, placement parasitics, after its
+repair): setup -6.05 ps (+0.3 ps before the hold cells were legalized),
+hold +9.7 ps. The worst path was not read. The tree took 34 delay buffers on
+early leaves, and the tiles' registers came to 451.0 ps against the flops'
+447.9 ps with no trunk or padding buffers (FLW-1109), so the one-sided
+padding loop ended in one step where top-a7's alternated to 19 buffers. Hold
+repair in ``func`` added 4,103 buffers, nearly all on the ring node's
+``input_data`` and ``ring_out_data`` scan inputs (-402.7 ps before repair),
+which is the ring's 400 ps of hold uncertainty in ``func``.
+
+Global routing ran its 30 extra iterations and began a second round,
+dropping the clock nets' non-default rules (GRT-0273), and was stopped after
+about three hours. The congestion report after 25 iterations again lists its
+cap of 20,000 gcells. 18,600 of them are gcells with no capacity at all, over
+the tiles (9,985 vertical, 8,615 horizontal), where 869 nets were pushed
+because the channel was full; the rest are the channel's own gcells (rows at
+y 104 to 114 um), with this overflow by x:
+
+=============  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+x from, um     50    100   125   150   175   250   275   375   400   475   500
+overflow       787   11    176   592   682   203   261   71    331   144   126
+=============  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+
+The worst stretches are around the first feed stage (x 50 to 75, where 176
+registers and their 352 nets sit in a 4 um band of the 9.72 um channel), the
+gap between the first and second column, the second feed and first broadcast
+stage (x 250 to 300) and the second broadcast stage with the second column's
+decision relay (x 400). The nets most often pushed over the tiles are the
+second feed stage's outputs (``relay_east_data``) and repair buffers' nets.
+
+Diagnosis: the change removed the doubled stretch, but the channel's count
+of about 408 wires at its heaviest is still within a few per cent of its
+derated capacity (M2, M4 and M6 lose 26 to 32% to the supply grid and the
+blockages, about 430 tracks in 9.72 um), and the relay blocks, their repair
+buffers and the hold cells add local wiring on the same layers. Moving
+registers cannot make room; the channel needs more horizontal layers or
+fewer wires. The tiles leave M7 free (their abstract obstructs M1 to M6
+only), but M7 runs north and south. The top's signals stop at M7, and M8 (horizontal, and
+the lower layer of the supply mesh, 1.6 um straps at 10.8 um pitch) is left
+to power. Opening M8 to signals over the tiles is the lever that this record
+points to next, after checking that the sign-off and the integration notes
+allow signals there; the bus would then cross the tiles on M8 instead of
+sharing the channel.
