@@ -307,3 +307,12 @@ to power. Opening M8 to signals over the tiles is the lever that this record
 points to next, after checking that the sign-off and the integration notes
 allow signals there; the bus would then cross the tiles on M8 instead of
 sharing the channel.
+
+A trial after top-a8, not a flow change: the same clock-tree database
+globally routed with M8 open to signals (``set_routing_layers -signal
+M2-M8``, adjustment 0.25 on M2 to M8, clock nets on M4 to M7, 6 threads).
+The router reported M8's 1,829,341 resources with no reduction, yet it still
+had overflow after its first pass and after 27 extra iterations (about 55
+minutes), when it was stopped; no congestion report was written. So the
+extra horizontal layer alone has not been shown to cure the overflow, and
+its cause needs the gcell map of a converged trial before the next run.
