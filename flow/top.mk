@@ -51,10 +51,11 @@ TOP_FLOORPLAN_INPUTS = $(TOP_COMMON_INPUTS) $(TOP_VIEW_FILES) $(TOP_FLOW_DIR)/to
     $(addprefix $(TOP_FLOW_DIR)/top/, geometry.tcl outline.tcl pins.tcl \
     post_floorplan.tcl macros.tcl blockages.tcl pdn.tcl) $(TOP_FLOW_DIR)/common/scan.tcl
 TOP_PLACE_INPUTS = $(TOP_COMMON_INPUTS) $(addprefix $(TOP_FLOW_DIR)/top/, \
-    post_global_place.tcl geometry.tcl scan_enable.tcl relays.tcl) $(TOP_FLOW_DIR)/common/scan.tcl
+    pre_global_place.tcl post_global_place.tcl geometry.tcl scan_enable.tcl relays.tcl) \
+    $(TOP_FLOW_DIR)/common/scan.tcl
 TOP_CTS_INPUTS = $(TOP_COMMON_INPUTS) $(addprefix $(TOP_FLOW_DIR)/top/, \
     config_cts.mk pre_cts.tcl post_cts.tcl clock_sinks.tcl clock_tree.tcl geometry.tcl)
-TOP_ROUTE_INPUTS = $(TOP_COMMON_INPUTS)
+TOP_ROUTE_INPUTS = $(TOP_COMMON_INPUTS) $(addprefix $(TOP_FLOW_DIR)/top/, config_route.mk eco_hold.tcl)
 TOP_FINAL_INPUTS = $(TOP_COMMON_INPUTS) $(TILE_VIEW_GDS)
 TOP_PICTURE_INPUTS = $(TOP_FLOW_DIR)/common/picture.sh $(TOP_FLOW_DIR)/common/picture.py \
     $(TOP_FLOW_DIR)/common/write_def.tcl $(TOP_FLOW_DIR)/top/picture_units.json

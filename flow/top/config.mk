@@ -77,8 +77,15 @@ export PLACE_DENSITY = 0.60
 # A feed net into six tiles came out at 95.5 fF routed against 92.2 fF, from
 # 86.9 fF estimated at placement, so repair keeps 15% in hand.
 export CAP_MARGIN = 15
+# The timing-driven placer's buffering stays virtual: buffers that it kept
+# in top-a9's first try were chosen while the cells were still clumped, and
+# strung a relay's net across half the die (resize then buffers the placed
+# design, with the relays where they are).
+export GPL_KEEP_OVERFLOW = 0
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_TOP)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_TOP)/post_global_place.tcl
 
 # Clock tree and repair, in a file of its own so that a change there reruns
 # the flow from the clock tree only
 include $(FLOW_TOP)/config_cts.mk
+include $(FLOW_TOP)/config_route.mk

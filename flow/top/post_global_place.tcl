@@ -1,6 +1,7 @@
 # Relay registers into the middle channel, before the chains are stitched
 source [file join [file dirname [info script]] relays.tcl]
 top_place_relays
+top_place_joins
 
 # Scan stitch by location: three chains on clk, one on ring_clk
 source [file join [file dirname [info script]] .. common scan.tcl]

@@ -1,0 +1,109 @@
+# Hold ECO on the routed top, before fill (PRE_FILLCELL_TCL)
+#
+# The tree's and global route's hold repair work on estimated wires. This
+# stage times the routed top on its extracted parasitics, at the fast corner
+# for hold and the slow one for setup, in each sign-off mode in turn (func,
+# then shift), and repairs what misses hold there by hold buffers. Cells that
+# were there before are LOCKED while the new ones are legalized, the nets
+# that a new cell splits lose their wires, and global and detailed routing
+# run incrementally. A net that the router cannot reach (DRT-1231) is
+# reported and stops the stage. The figures before and after go to the log
+# (TOP-ECO lines).
+
+proc top_eco_mode {mode} {
+    set ::SIGNOFF_MODE $mode
+    source $::env(MLSE_SDC_FILE)
+    set_propagated_clock [all_clocks]
+}
+
+proc top_eco_report {label} {
+    foreach mode {func shift} {
+        top_eco_mode $mode
+        set setup [sta::worst_slack_cmd max]
+        set hold [sta::worst_slack_cmd min]
+        utl::info FLW 1130 [format "TOP-ECO %s %s: worst setup %.1f ps, worst hold %.1f ps" \
+            $label $mode [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
+    }
+}
+
+proc top_eco_extract {name} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/$name.spef
+    read_spef $::env(RESULTS_DIR)/$name.spef
+}
+
+set ::clock_tree_built 1
+set block [ord::get_db_block]
+set margin [expr {[info exists ::env(TOP_ECO_HOLD_MARGIN)] ? $::env(TOP_ECO_HOLD_MARGIN) : 5}]
+
+top_eco_extract 5_2_route_eco_before
+top_eco_report before
+
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+foreach mode {func shift} {
+    top_eco_mode $mode
+    repair_timing -hold -hold_margin $margin -max_buffer_percent 5 -verbose
+}
+
+# New and resized cells, and the nets whose pins they changed
+set added {}
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        lappend added $inst
+    } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
+        lappend added $inst
+    }
+}
+utl::info FLW 1131 "TOP-ECO [llength $added] new or resized cells"
+
+if {[llength $added]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    foreach inst $added {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set touched [$net getName] $net
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    utl::info FLW 1132 "TOP-ECO [dict size $touched] nets rerouted"
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+if {[llength $added]} {
+    set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
+    set_thread_count $threads
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+    if {![design_is_routed]} {
+        utl::error FLW 1133 "TOP-ECO: the design has unrouted nets after the ECO's detailed route"
+    }
+    global_connect
+    top_eco_extract 5_2_route_eco_after
+    top_eco_report after
+}
