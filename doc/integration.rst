@@ -23,8 +23,8 @@ outline.
 =======================  ===================================  =======
 item                     value                                run
 =======================  ===================================  =======
-die                      546.48 x 219.24 um, origin (0, 0)    top-r4
-core                     (1.08, 1.08) to (545.40, 218.16) um  top-r4
+die                      560.52 x 219.24 um, origin (0, 0)    top-a12
+core                     (1.08, 1.08) to (559.44, 218.16) um  top-a12
 tiles                    two rows of four, 105.84 x 96.12 um  top-r4
 south row, R0            y = 8.64 um                          top-r4
 north row, MX            y = 114.48 um                        top-r4
@@ -42,7 +42,10 @@ Pins
 
 Every signal pin is on M4 (west and east edges) or M5 (north and south
 edges). The span is the range of pin centres along the edge, in um from the
-die's origin, as placed in the floorplan of top-r4.
+die's origin, as placed in the floorplan of top-r4. The die grew by 14.04 um at its east end in
+top-a12, so the north and south pins east of the tiles have moved since, and
+this table has not been redone from that floorplan (``flow/top/floorplan_targets.json``
+holds the current spans).
 
 ===================  ====  ======  =====  =================
 port                 bits  edge    layer  span, um

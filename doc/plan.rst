@@ -737,12 +737,15 @@ engine's branch metrics lie on the west side and its add-compare-select on
 the east side near the decision pins, with the statistics file in two patches
 near the middle of the core.
 
-The top is a rectangle of about 546 x 219 um, near 2.5:1. With top-p1's end
-columns (57.024 um at the west and 36.288 um at the east), margins of 8.64 um
-and channels of 9.936 and 9.72 um, it is 57.024 + 4 x 105.84 + 3 x 9.936 +
-36.288 = 546.48 um wide and 2 x 8.64 + 2 x 96.12 + 9.72 = 219.24 um high. The
-top's 119,810 um2 and the tile's 10,173 um2 are within the die-area limits of
-123,000 um2 and 10,400 um2. The tiles sit in two rows of four, with channels
+The top is a rectangle of about 561 x 219 um, near 2.56:1. With end columns
+of 57.024 um at the west and 50.328 um at the east, margins of 8.64 um and
+channels of 9.936 and 9.72 um, it is 57.024 + 4 x 105.84 + 3 x 9.936 +
+50.328 = 560.52 um wide and 2 x 8.64 + 2 x 96.12 + 9.72 = 219.24 um high. The
+east column holds the output and adaptation logic beside the output banks,
+and at 36.288 um (until top-a11) global routing could only clear it by
+sending its local nets round the fourth column. The top's 122,888 um2 and
+the tile's 10,173 um2 are within the die-area limits of 123,000 um2 and
+10,400 um2. The tiles sit in two rows of four, with channels
 of at most 10 um between them. The bottom row is placed R0 and the top row
 MX, so every tile's north edge faces the channel between the rows, and its
 west inputs and east outputs sit near that channel. The channel carries the

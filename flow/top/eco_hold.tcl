@@ -21,7 +21,7 @@ proc top_eco_report {label} {
         top_eco_mode $mode
         set setup [sta::worst_slack_cmd max]
         set hold [sta::worst_slack_cmd min]
-        utl::info FLW 1130 [format "TOP-ECO %s %s: worst setup %.1f ps, worst hold %.1f ps" \
+        utl::info FLW 1140 [format "TOP-ECO %s %s: worst setup %.1f ps, worst hold %.1f ps" \
             $label $mode [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
     }
 }
@@ -63,7 +63,7 @@ foreach inst [$block getInsts] {
         lappend added $inst
     }
 }
-utl::info FLW 1131 "TOP-ECO [llength $added] new or resized cells"
+utl::info FLW 1141 "TOP-ECO [llength $added] new or resized cells"
 
 if {[llength $added]} {
     set locked {}
@@ -92,7 +92,7 @@ if {[llength $added]} {
             odb::dbWire_destroy $wire
         }
     }
-    utl::info FLW 1132 "TOP-ECO [dict size $touched] nets rerouted"
+    utl::info FLW 1142 "TOP-ECO [dict size $touched] nets rerouted"
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
@@ -101,7 +101,7 @@ if {[llength $added]} {
     set_thread_count $threads
     detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
     if {![design_is_routed]} {
-        utl::error FLW 1133 "TOP-ECO: the design has unrouted nets after the ECO's detailed route"
+        utl::error FLW 1143 "TOP-ECO: the design has unrouted nets after the ECO's detailed route"
     }
     global_connect
     top_eco_extract 5_2_route_eco_after

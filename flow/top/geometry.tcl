@@ -48,7 +48,9 @@ proc top_geometry {} {
     set channel_limit 10.0
     set rows_below 7.56
     set logic_west 16.2
-    set logic_east 20.0
+    # The east logic got 20 um until top-a11, where global route could only
+    # clear its overflow by sending local nets round the fourth column
+    set logic_east 34.0
     set tile_gap 6.0
     set sample_gap 16.0
     set decision_gap 12.0
