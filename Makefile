@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 JOBS ?= 8
 TOP_SYNTH_V = build/flow/top/results/asap7/mlse_top/base/1_2_yosys.v
 
-.PHONY: all cases model-test bench bench-tile mutants early-tile early-top ci-function ci-tile \
+.PHONY: all cases model-test bench bench-tile bound-checks mutants early-tile early-top ci-function ci-tile \
         ci-top ci signoff test clean
 
 all: bench tile-place top-place
@@ -24,6 +24,11 @@ bench:
 
 bench-tile:
 	$(SIGNOFF) run signoff/mlse_tile.toml --only lock,design,bench -j $(JOBS) --out build/signoff/mlse_tile.bench
+
+# The testbench with its bound checks (tile edge, bank opposition, a drop
+# count from a deposited start), which the sign-off bench may not carry
+bound-checks:
+	JOBS=3 tb/bound_checks.sh build/tb/bound
 
 mutants:
 	$(SIGNOFF) run signoff/mlse_top.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/mlse_top.mutants
@@ -58,6 +63,7 @@ TILE_CI_ODB = build/flow/tile/results/asap7/mlse_tile/ci/3_3_place_gp.odb
 
 ci-function:
 	$(PYTHON) model/test_model.py
+	JOBS=3 tb/bound_checks.sh build/tb/bound
 	$(SIGNOFF) run signoff/mlse_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/mlse_top.ci
 	$(SIGNOFF) run signoff/mlse_tile.toml --only lock,design,bench,coverage -j 4 --out build/signoff/mlse_tile.ci
 

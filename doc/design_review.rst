@@ -170,9 +170,17 @@ a fault put into a scratch copy (Biskra-MLSE top testbench). The entries'
 last column was written before those runs and says "to be run" where the
 run was still to come. Of those, every bench run has now passed, and the
 timing runs are reported in X16 to X20 and in the run record Top clock tree
-and routing. The assertions that the entries name as not written are still
-not written, and the sweep over ``S`` = 1, 8 and 16 mod 32 covers only
-``S`` = 8.
+and routing. The sweep over ``S`` = 1, 8 and 16 mod 32 is now run in full:
+``grid_edges`` ends with a core reset and a stream of its own that re-arms at
+``S`` = 16 and then at ``S`` = 33 (1 mod 32), and its S = 33 part was seen to
+fail when the records were not cleared at arm. The tile-edge assertions on
+``feed_start`` and ``feed_keep`` (X9) and the output buffer's bank opposition
+(X13) are written as bound checks (testbench README, Bound checks), each
+seen to fail on a scratch fault. The sign-off command refuses a bench that
+reaches inside the design, so they run in ``make bound-checks`` and in CI,
+not in the sign-off bench or its mutation check. The other assertions that
+the entries name, among them X4's ``tbl_write`` timing, are still not
+written.
 
 .. list-table::
    :header-rows: 1

@@ -320,6 +320,7 @@ module mlse_tb;
   localparam int SideRingReset = 3;
   localparam int SideCoreReset = 4;
   localparam int SideFigures = 5;
+  localparam int SideRearmSweep = 6;
 
   int reset_fall_row = 0;
   int early_sop_row = 0;
@@ -779,8 +780,11 @@ module mlse_tb;
         join
         wait_row(rows_total + 8);
         if (!expect_ready) fail($sformatf("%s: no expectation set chosen", name));
-        expected_table(entries);
-        check_table(entries, name);
+        // The sweep writes no entry, so its readback of 64 entries is left out to save time.
+        if (side != SideRearmSweep) begin
+          expected_table(entries);
+          check_table(entries, name);
+        end
         wait_row(expected.size() + 4);
         playing = 1'b0;
       end
@@ -834,8 +838,76 @@ module mlse_tb;
     segment_starts.delete();
   endtask
 
+  // re-arm sweep
+  // The first grid re-arms at slot 16 and the grid after it at slot 33, each under
+  // back-to-back segments on the old phase, so that the segment of T(S+18) arms the next
+  // grid at once. Slot 33 is 1 mod 32 with every record of the old grid written.
+  localparam int DrainSlots = 18;
+  localparam int SweepAfterSlots = 4;
+  int sweep_slots[2] = '{16, 33};
+
+  // DROP_COUNT before the first drop; nonzero only with the deposit of the bound checks
+  int drop_base = 0;
+
+  function automatic request_t own_request(int not_before, logic [1:0] kind, logic [7:0] addr,
+                                           logic [31:0] data, logic [31:0] reply_data,
+                                           bit exact);
+    request_t request;
+    request.not_before = not_before;
+    request.kind = kind;
+    request.addr = addr;
+    request.data = data;
+    request.reply_kind = KindReply;
+    request.reply_data = reply_data;
+    request.mask = 32'hFFFF_FFFF;
+    request.retry = 1'b0;
+    request.select = 0;
+    request.exact = exact;
+    return request;
+  endfunction
+
+  task automatic build_rearm_sweep();
+    int origin;
+    int rearm;
+    int drops;
+    int count;
+    origin = 40;
+    count = SweepAfterSlots;
+    foreach (sweep_slots[i]) count += sweep_slots[i] + DrainSlots;
+    start_own_stream(origin + 16 * count + 40);
+    drops = 0;
+    foreach (sweep_slots[i]) begin
+      rearm = sweep_slots[i];
+      for (int slot = 0; slot < rearm + DrainSlots; slot++)
+        segment_starts.push_back(origin + 16 * slot);
+      add_segments(16);
+
+      // drained slots carry traffic and leave nothing
+      for (int slot = rearm; slot < rearm + DrainSlots; slot++)
+        for (int beat = 0; beat < 16; beat++)
+          expected[origin + 16 * slot + Latency + beat] = 32'd0;
+
+      // CONTROL.rearm made in phase 7 of slot S-1
+      script.push_back(own_request(origin + 16 * (rearm - 1) + PhaseZero + 8, KindWrite,
+                                   AddrControl, 32'h2, 32'd0, 1'b1));
+      script.push_back(own_request(origin + 16 * rearm + 20, KindRead, AddrChangeSlot, 32'd0,
+                                   32'(rearm), 1'b0));
+      drops += DrainSlots;
+      origin += 16 * (rearm + DrainSlots);
+      script.push_back(own_request(origin + 40, KindRead, AddrDropCount, 32'd0,
+                                   32'((drop_base + drops > 65535) ? 65535 : drop_base + drops),
+                                   1'b0));
+    end
+    for (int slot = 0; slot < SweepAfterSlots; slot++) segment_starts.push_back(origin + 16 * slot);
+    add_segments(16);
+  endtask
+
   task automatic build_own_stream(input int side);
     int rise;
+    if (side == SideRearmSweep) begin
+      build_rearm_sweep();
+      return;
+    end
     if (side == SideRingReset) begin
       start_own_stream(40 + 16 * 120 + 20);
       for (int slot = 0; slot < 120; slot++) segment_starts.push_back(40 + 16 * slot);
@@ -1761,7 +1833,16 @@ module mlse_tb;
         steps.push_back('{StepCase, "rearm", 0, SideRearm});
       end
       "settings": steps.push_back('{StepCase, "settings", 0, SideNone});
-      "grid_edges": steps.push_back('{StepCase, "grid_edges", 0, SideNone});
+      "grid_edges": begin
+        steps.push_back('{StepCase, "grid_edges", 0, SideNone});
+        steps.push_back('{StepReset, "", 0, SideNone});
+        steps.push_back('{StepOwn, "re-arm sweep", 0, SideRearmSweep});
+      end
+      // only with the bound checks, which deposit +drop_start into the drop counter
+      "drop_count": begin
+        steps.push_back('{StepReset, "", 0, SideNone});
+        steps.push_back('{StepOwn, "re-arm sweep", 0, SideRearmSweep});
+      end
       "core_reset": begin
         steps.push_back('{StepReset, "", 0, SideNone});
         steps.push_back('{StepOwn, "core reset stream", 0, SideCoreReset});
@@ -1813,6 +1894,7 @@ module mlse_tb;
     if (!$value$plusargs("error_limit=%d", error_limit)) error_limit = 1;
     ring.error_limit = error_limit;
     if ($value$plusargs("seed=%d", seed)) random_state = seed * 32'h9E37_79B9 + 1;
+    if (!$value$plusargs("drop_start=%d", drop_base)) drop_base = 0;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     $display("INFO run %s, clk period %0.3f ns, seed %0d", test, period_ns, seed);
