@@ -316,3 +316,139 @@ had overflow after its first pass and after 27 extra iterations (about 55
 minutes), when it was stopped; no congestion report was written. So the
 extra horizontal layer alone has not been shown to cure the overflow, and
 its cause needs the gcell map of a converged trial before the next run.
+
+top-a9: the placer's choices, not the channel, filled it
+---------------------------------------------------------
+
+A cut count of top-a8's clock-tree database (every net whose pins lie on
+both sides of a vertical line, buffers traced back to their driver) found
+about 700 nets crossing x = 130 um, where the buses account for about 300.
+Two placement faults made the rest:
+
+- Each column's OR was placed by the global placer before the relays were
+  moved, wherever the relay registers then were. Some of column 0's went to
+  x 5 um, so both tiles' outputs ran 160 um west and the joined bus ran back
+  east (``tile_word[137]`` from the tile at x 163 to an ``OR2x2`` at x 5).
+- The timing-driven placer kept the buffers of its first repair pass (GPL
+  "keep resizer changes at: 1", 2,289 buffers at overflow 0.63, while the
+  cells were still clumped). One bit of the second feed stage,
+  ``relay_east_data[5]``, wandered through 17 buffers from x 283 to x 535
+  and back before it reached its four tiles.
+
+The fixes, in ``flow/top/relays.tcl``, ``pre_global_place.tcl`` and the
+top's configuration: the relay groups and the column joins are placed and
+held (FIRM) before global placement and placed again after it; each join
+(only the gates whose every input comes from a tile) sits in the gap east of
+its column, just south of the channel; a relay register's output inverter
+moves with it; the placer's buffering stays virtual (``GPL_KEEP_OVERFLOW =
+0``), so that resize buffers the placed design; and the first feed stage is
+a 30 um tall block in the strip between the input buffer and the first
+column, beside that column's feed pins. A first try that also moved the
+valid bits' reset gates into the gap sent the core reset to the gap and back
+(-441.8 ps on ``u_join_0/word_valid``); those gates now stay with their
+register.
+
+The router's first pass (``global_route -congestion_iterations 0`` on the
+clock-tree database, same layers and adjustment as the flow) compares the
+placements directly:
+
+=============  ==========  ==========  ===========  =========================
+run            demand      overflow    setup, CTS   hold cells at CTS
+=============  ==========  ==========  ===========  =========================
+top-a8         817,106     171,404     -6.05 ps     4,103
+top-a9         698,141     22,246      -0.05 ps     3,553
+=============  ==========  ==========  ===========  =========================
+
+The flow's global route of top-a9 then fell from 6,478 overflowing gcells
+after 5 extra iterations to 520 after 25, all but a few in one place: the
+channel at x 285 to 305 um, the mouth of the gap between the second and
+third column, where the second feed stage, the first broadcast stage, the
+events and the reset synchronizer sat together in the channel beside the
+third column's feed pins. The nets there are ``relay_east_data`` and the
+second column's joined bus. The router began a second and a third round,
+dropping the clock nets' rules, and was stopped.
+
+top-a10 moved the second feed stage out of the channel into a tall block in
+the gap north of it (first pass 32,099, since the block's 144 registers
+crowd M2 in the gap; 730 gcells after 20 iterations, with 407 of the
+overflow still at x 285 to 305). top-a11 moves the first broadcast stage
+from x 292 to 318.5 um, halfway between the adaptation unit and the first
+column's broadcast pins in the middle of its north edge, which clears the
+gap's mouth of all but the small event and reset groups.
+
+top-a11 reached the clock tree at -6.19 ps of setup and +7.1 ps of hold
+(3,626 hold cells), and its global route fell every step:
+
+=============  ======  ======  ======  ======  ======  ======  ======
+iterations     5       10      15      20      25      30      37
+gcells over    4,857   3,180   1,057   163     39      16 tr.  0
+=============  ======  ======  ======  ======  ======  ======  ======
+
+After 30 iterations, the flow's default, 16 tracks were still over (GRT-0116
+stopped the flow), at the second broadcast stage and in the east logic
+between the fourth column and the output banks. With 60 allowed
+(``flow/top/config_route.mk``) the overflow was 0 after 37, and the route
+stage went on to repair and detailed routing.
+
+The flow's repair after global route then found 214 setup misses on global
+route parasitics, worst -1,175.0 ps at ``u_grid_east/u_counter/drain_count_q[0]``,
+where the clock tree's estimate had read -6.19 ps overall. Its repair ended
+at -905.4 ps (57 endpoints) and hold at -77.8 ps on
+``u_adaptation/tbl_entry[4]`` (RSZ-0062, RSZ-0064), and the incremental
+global route after it overflowed again (GRT-0116), which stopped the flow
+before detailed routing.
+
+A global route of the same clock-tree database in a session of its own
+(60 iterations, the flow's layers and adjustment, guides written out) showed
+the cause. Its worst path, inside the output buffer, has two nets of about
+107 fF, each a wire of several hundred microns between cells a few microns
+apart:
+
+.. code-block:: text
+
+     3  106.5 1363.7  264.0  845.7 ^ u_output_buffer/record[2]$_SDFFE_PP0P_/QN
+              3095.6 1007.7 1853.5 ^ u_output_buffer/_1623_/A (INVx1_ASAP7_75t_L)
+
+Comparing each net's guides with its pins: 411 nets have a guide box more
+than 50 um larger than their pins' box, 131 more than 200 um. Nearly all are
+local nets of the east logic (output buffer, adaptation, ring registers, the
+east grid, the fourth column's join), with pins inside x 510 to 537 um, whose
+guides go round the fourth column through the gap west of it and the strips
+at the die's south and north edges (for example ``u_output_buffer/_0313_``,
+34 um of pins, guides from x 398 to 536 and y 4 to 216). The east logic's
+20 um between the fourth column and the output banks held about 2,200 cells
+in its middle rows, and the router cleared the vertical overflow there,
+which top-a9 and top-a10 showed too, by detours that no timing sees.
+
+top-a12 widens the east logic from 20 to 34 um (``flow/top/geometry.tcl``).
+The die becomes 560.52 x 219.24 um, 2.56:1 and 122,888 um2, inside both the
+outline's 2.4 to 2.6:1 and the die-area goal of 123,000 um2.
+
+top-a12: the east logic widened, global route converges
+-------------------------------------------------------
+
+With the east column at 34 um, top-a12 reached the clock tree at -30.21 ps
+of setup and +9.57 ps of hold, and its global route had no overflow after 25
+extra iterations, with 793,554 units of demand against top-a11's 898,519.
+The flow's repair after global route began at -273.8 ps (282 endpoints) and
+ended at -156.4 ps (182 endpoints, TNS -2,103.1 ps), and hold at +4.7 ps
+after 187 hold cells. The incremental route after the repairs kept no
+overflow, and detailed routing started.
+
+The worst path (read again on placement parasitics from ``5_1_grt.odb``,
+-170.8 ps) is the core reset, from its synchronizer in the middle of the
+channel to the adaptation unit's broadcast clock gate at the east end:
+
+.. code-block:: text
+
+    542.2 ^ u_core_reset/reset_n$_DFF_PN0_/CLK
+   1429.8 v u_adaptation/_1814_/Y (OA211x2_ASAP7_75t_SL)
+   1644.5 ^ clone_1_u_adaptation/u_broadcast_gate/u_icg/u_cell/ENA
+                -170.8 slack (VIOLATED)
+
+The synchronous core reset reaches registers at both ends of the die in one
+cycle (about 1,100 ps of repeaters and fan-out for 250 um). Placement cannot
+shorten it further, since the synchronizer already sits halfway. The fix
+belongs in the RTL: a registered copy of the core reset at each end, with
+the same number of stages to every register, so that the reset still
+leaves every register in the same cycle. It is not made yet.
