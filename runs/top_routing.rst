@@ -452,3 +452,30 @@ shorten it further, since the synchronizer already sits halfway. The fix
 belongs in the RTL: a registered copy of the core reset at each end, with
 the same number of stages to every register, so that the reset still
 leaves every register in the same cycle. It is not made yet.
+
+Detailed routing of top-a12 took 34 minutes at 6 threads and ended with one
+violation, an M2 spacing of 13 nm between ``net9847`` and the edge of
+``u_tile_0`` at (57.01, 96.70) um, and 456,649 um of wire. The picture
+(``runs/pictures/mlse_top_routed_a12.png``, from ``5_2_route.odb`` before
+fill) shows a band of wires that runs round the south tile of the third
+column, down the gaps on both sides and along the die's south edge. Which
+nets make it has not been read.
+
+The hold ECO stage then ran in the fill step. On extracted parasitics, with
+both corners loaded in one session, it read:
+
+======  ================  ===============
+mode    worst setup, SS   worst hold, FF
+======  ================  ===============
+func    -119.0 ps         -21.5 ps
+shift   +476.4 ps         +2.4 ps
+======  ================  ===============
+
+It added 54 hold buffers (61 new or resized cells) and rerouted their 122
+nets, but its ``detailed_route`` in that fresh session started over on every
+net, with the old wires still in place, and stood at 879,129 violations at
+70% of its first pass. It was stopped, and the stage is out of the flow
+until its routing keeps to the changed nets (``signoff help closing``,
+section ECOs, describes two ways). The routed database
+``5_2_route.odb`` of top-a12 is kept. No fill, extraction for sign-off or
+sign-off run was made from it.
