@@ -95,7 +95,8 @@ Resets
 ======
 
 Both resets are active low, asserted asynchronously and released through a
-two-flop synchronizer in their own domain (Biskra-MLSE design plan, section
+two-flop synchronizer in their own domain, the core reset then through a
+third stage in three copies across the die (Biskra-MLSE design plan, section
 Resets). Each must be held low for at least four ``ring_clk`` cycles (80 ns)
 with both clocks running, so that it reaches the other domain's side of the
 handshake.
@@ -113,7 +114,7 @@ reset           domain        alone, it does
                               core has already made stays made.
 ==============  ============  =======================================================
 
-The core leaves reset at the second rising edge of ``clk`` after ``rst_n``
+The core leaves reset at the third rising edge of ``clk`` after ``rst_n``
 rises, and a ``sample_sop`` in the first cycle after that arms the grid. In
 ``test_mode`` both synchronizers are bypassed and the resets act straight
 from their pins.

@@ -515,9 +515,10 @@ a copy and back to the other relay. The arriving event cannot change them:
 an arm reaches only an unarmed grid, which takes no re-arm, and a re-arm only
 a grid that is not draining, which it cannot take out of a drain. The two
 registers of the re-arm hold opposite values, so that synthesis does not
-merge them into one flop. The core reset's synchronizer and its test-mode
-select sit in the middle of the die with the relays, because its synchronous
-reset reaches registers at both ends in one cycle.
+merge them into one flop. The core reset's synchronizer sits in the middle of the die with the relays,
+and its three output copies, each with its own test-mode select, sit with
+the registers that they reset, at the west end, in the middle and at the east
+end (section Resets).
 
 Both registers of an event are loaded at the same edge. In the cycle in which
 they hold it, each copy shows the event over the value of its own counters
@@ -613,11 +614,19 @@ Resets
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both
 are asserted asynchronously and released through a two-flop synchronizer in
-their own domain. All other flip-flops reset synchronously or not at all,
-because the kit's scan flops have no asynchronous reset.
+their own domain, the core reset then through a third stage. All other
+flip-flops (all but the synchronizers and the third stage's copies) reset
+synchronously or not at all, because the kit's scan flops have no
+asynchronous reset.
 
-**Core reset.** The core leaves reset at the second rising edge of ``clk``
-after ``rst_n`` rises. A ``sample_sop`` on the ports in the first cycle after
+**Core reset.** The core leaves reset at the third rising edge of ``clk``
+after ``rst_n`` rises: the two-flop synchronizer in the middle of the die
+is followed by a third stage in three copies, one for each third of the die
+(west, middle and east), each cleared asynchronously by ``rst_n`` like the
+synchronizer, so that the core still enters reset in the cycle in which
+``rst_n`` falls and no register's synchronous reset crosses the die in one
+cycle (top-a12: -119.0 ps on the single synchronized reset, from the
+middle of the die to the east end). A ``sample_sop`` on the ports in the first cycle after
 that is in the port register in the second and arms the grid, so that first
 cycle is ``T(0)``. A ``sample_sop`` one cycle earlier meets the port register
 in reset and is lost. In reset the grid is unarmed, the tiles' files take the

@@ -233,7 +233,7 @@ class Access:
 class Block:
     def __init__(self):
         self.cycle = 0
-        self.reset_window = [1, 1]
+        self.reset_window = [1, 1, 1]
         self.beats = {}
         self.cache = MetricCache()
         self.report_log = []
@@ -363,8 +363,8 @@ class Block:
     def step(self, rst_n, valid, sop, data):
         cycle = self.cycle
         output = self.beats.pop(cycle, IDLE)
-        in_reset = not (rst_n and self.reset_window[0] and self.reset_window[1])
-        self.reset_window = [self.reset_window[1], rst_n]
+        in_reset = not (rst_n and all(self.reset_window))
+        self.reset_window = self.reset_window[1:] + [rst_n]
         if in_reset:
             if self.live:
                 self.reset_log.append(cycle)

@@ -9,11 +9,11 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import mlse_model as model  # noqa: E402
 
 RESET_ROWS = 80
-FIRST_ROW = RESET_ROWS + 2
+FIRST_ROW = RESET_ROWS + 3
 
 
 def reset_rows():
-    return [(0, 0, 0, 0)] * RESET_ROWS + [(1, 0, 0, 0)] * 2
+    return [(0, 0, 0, 0)] * RESET_ROWS + [(1, 0, 0, 0)] * 3
 
 
 def segment_rows(samples):

@@ -35,8 +35,13 @@ module mlse_top
   // {t2, t1, t0} = {32, 0, -32}
   localparam logic [THRESH_BITS-1:0] THRESHOLDS_RESET = {7'd32, 7'd0, 7'h60};
 
-  logic                         core_rst_n;
   logic                         core_rst_synced;
+  logic                         core_rst_west_q;
+  logic                         core_rst_mid_q;
+  logic                         core_rst_east_q;
+  logic                         core_rst_west_n;
+  logic                         core_rst_mid_n;
+  logic                         core_rst_east_n;
   logic                         tile_rst_n;
   logic [THRESH_BITS-1:0]       tile_thresholds;
 
@@ -124,17 +129,55 @@ module mlse_top
     .reset_n       (core_rst_synced)
   );
 
+  // The synchronizer sits in the middle of the die. Its output passes a third
+  // stage in three copies, one for each third of the die (west: the port
+  // register, the west grid, the input buffer and the first feed stage;
+  // middle: the second feed stage, the broadcast relays, the west columns'
+  // decision relays, the tile reset and the thresholds register; east: the
+  // east grid, the output buffer, the adaptation unit and the ring node's core
+  // side), so that no register's synchronous reset crosses the die in one
+  // cycle. Like the synchronizer, the copies are cleared asynchronously by
+  // rst_n, so the core enters reset as before, and they are released from the
+  // synchronizer's output, so all three leave reset in the same cycle, the
+  // third after rst_n rises. keep: the copies must not be merged back into one
+  // register.
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_rst_west_q <= 1'b0;
+    end else begin
+      core_rst_west_q <= core_rst_synced;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_rst_mid_q <= 1'b0;
+    end else begin
+      core_rst_mid_q <= core_rst_synced;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_rst_east_q <= 1'b0;
+    end else begin
+      core_rst_east_q <= core_rst_synced;
+    end
+  end
+
   // In test mode the core reset comes straight from its pin, as the ring's
   // resets do, so the tester controls it and the synchronizer stages drop out
   // of the capture logic.
-  assign core_rst_n = test_mode ? rst_n : core_rst_synced;
+  assign core_rst_west_n = test_mode ? rst_n : core_rst_west_q;
+  assign core_rst_mid_n = test_mode ? rst_n : core_rst_mid_q;
+  assign core_rst_east_n = test_mode ? rst_n : core_rst_east_q;
 
   always_ff @(posedge clk) begin
-    tile_rst_n <= core_rst_n;
+    tile_rst_n <= core_rst_mid_n;
   end
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_mid_n) begin
       tile_thresholds <= THRESHOLDS_RESET;
     end else begin
       tile_thresholds <= thresholds;
@@ -144,7 +187,7 @@ module mlse_top
   // segment grid, west end
   mlse_grid u_grid (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (core_rst_west_n),
     .sample_data  (sample_data),
     .sample_valid (sample_valid),
     .sample_sop   (sample_sop),
@@ -164,7 +207,7 @@ module mlse_top
   // segment grid, east end
   mlse_grid_east u_grid_east (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_rst_east_n),
     .arm_next      (arm_next),
     .rearm_pending (rearm_pending),
     .drop_pulse    (drop_pulse),
@@ -182,14 +225,14 @@ module mlse_top
   // Both copies must show the same grid in every cycle. Scan loads them with
   // unrelated values, so the check waits for the core reset after test mode.
   grid_copies_agree : assert property (
-    @(posedge clk) disable iff (!core_rst_n || test_mode)
+    @(posedge clk) disable iff (!core_rst_west_n || !core_rst_east_n || test_mode)
     {phase, slot, live, arm_event, draining} == {east_phase, east_slot, east_armed, east_arm_event, east_draining}
   );
 
   // input buffer and feed
   mlse_input_buffer u_input_buffer (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (core_rst_west_n),
     .phase      (phase),
     .slot       (slot[4:0]),
     .live       (live),
@@ -216,20 +259,26 @@ module mlse_top
   end
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_west_n) begin
       relay_start <= '0;
       relay_load <= '0;
       relay_keep <= '0;
       relay_mark <= '0;
-      relay_east_start <= '0;
-      relay_east_load <= '0;
-      relay_east_keep <= '0;
-      relay_east_mark <= '0;
     end else begin
       relay_start <= feed_start;
       relay_load <= feed_load;
       relay_keep <= feed_keep;
       relay_mark <= feed_mark;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_mid_n) begin
+      relay_east_start <= '0;
+      relay_east_load <= '0;
+      relay_east_keep <= '0;
+      relay_east_mark <= '0;
+    end else begin
       relay_east_start <= {relay_start[15:12], relay_start[7:4]};
       relay_east_load <= {relay_load[15:12], relay_load[7:4]};
       relay_east_keep <= {relay_keep[15:12], relay_keep[7:4]};
@@ -249,7 +298,7 @@ module mlse_top
   end
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_mid_n) begin
       relay_tbl_write <= 1'b0;
       relay_thresholds <= THRESHOLDS_RESET;
       relay_east_tbl_write <= 1'b0;
@@ -458,7 +507,7 @@ module mlse_top
   // the east columns', one cycle behind, go to the merge register directly.
   mlse_column_join #(.RELAY(1'b1)) u_join_0 (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (core_rst_mid_n),
     .test_mode          (test_mode),
     .tile_word          ({tile_word[4], tile_word[0]}),
     .tile_word_valid    ({tile_word_valid[4], tile_word_valid[0]}),
@@ -474,7 +523,7 @@ module mlse_top
 
   mlse_column_join #(.RELAY(1'b1)) u_join_1 (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (core_rst_mid_n),
     .test_mode          (test_mode),
     .tile_word          ({tile_word[5], tile_word[1]}),
     .tile_word_valid    ({tile_word_valid[5], tile_word_valid[1]}),
@@ -490,7 +539,7 @@ module mlse_top
 
   mlse_column_join #(.RELAY(1'b0)) u_join_2 (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (core_rst_east_n),
     .test_mode          (test_mode),
     .tile_word          ({tile_word[6], tile_word[2]}),
     .tile_word_valid    ({tile_word_valid[6], tile_word_valid[2]}),
@@ -506,7 +555,7 @@ module mlse_top
 
   mlse_column_join #(.RELAY(1'b0)) u_join_3 (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (core_rst_east_n),
     .test_mode          (test_mode),
     .tile_word          ({tile_word[7], tile_word[3]}),
     .tile_word_valid    ({tile_word_valid[7], tile_word_valid[3]}),
@@ -523,7 +572,7 @@ module mlse_top
   // output buffer
   mlse_output_buffer #(.SOURCES(COLUMNS)) u_output_buffer (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (core_rst_east_n),
     .test_mode          (test_mode),
     .phase              (east_phase),
     .slot               (east_slot[4:0]),
@@ -544,7 +593,7 @@ module mlse_top
   // adaptation
   mlse_adaptation u_adaptation (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (core_rst_east_n),
     .test_mode        (test_mode),
     .phase            (east_phase[1:0]),
     .report_valid     (report_valid),
@@ -573,7 +622,7 @@ module mlse_top
     .ring_out_data    (ring_out_data),
     .clk              (clk),
     .rst_n            (rst_n),
-    .core_rst_n       (core_rst_n),
+    .core_rst_n       (core_rst_east_n),
     .test_mode        (test_mode),
     .slot_boundary    (east_slot_boundary),
     .slot_number      (east_slot),

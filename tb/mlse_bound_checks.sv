@@ -146,41 +146,41 @@ bind mlse_grid_east mlse_drop_deposit u_drop_deposit (
 );
 
 bind mlse_top mlse_tile_edge_checks #(.TILE(0)) u_tile_0_edge (
-  .clk (clk), .rst_n (core_rst_n), .phase (phase), .slot (slot), .live (live), .kept (kept),
+  .clk (clk), .rst_n (core_rst_west_n), .phase (phase), .slot (slot), .live (live), .kept (kept),
   .feed_start (u_tile_0.feed_start), .feed_keep (u_tile_0.feed_keep)
 );
 
 bind mlse_top mlse_tile_edge_checks #(.TILE(1)) u_tile_1_edge (
-  .clk (clk), .rst_n (core_rst_n), .phase (phase), .slot (slot), .live (live), .kept (kept),
+  .clk (clk), .rst_n (core_rst_west_n), .phase (phase), .slot (slot), .live (live), .kept (kept),
   .feed_start (u_tile_1.feed_start), .feed_keep (u_tile_1.feed_keep)
 );
 
 bind mlse_top mlse_tile_edge_checks #(.TILE(2)) u_tile_2_edge (
-  .clk (clk), .rst_n (core_rst_n), .phase (phase), .slot (slot), .live (live), .kept (kept),
+  .clk (clk), .rst_n (core_rst_west_n), .phase (phase), .slot (slot), .live (live), .kept (kept),
   .feed_start (u_tile_2.feed_start), .feed_keep (u_tile_2.feed_keep)
 );
 
 bind mlse_top mlse_tile_edge_checks #(.TILE(3)) u_tile_3_edge (
-  .clk (clk), .rst_n (core_rst_n), .phase (phase), .slot (slot), .live (live), .kept (kept),
+  .clk (clk), .rst_n (core_rst_west_n), .phase (phase), .slot (slot), .live (live), .kept (kept),
   .feed_start (u_tile_3.feed_start), .feed_keep (u_tile_3.feed_keep)
 );
 
 bind mlse_top mlse_tile_edge_checks #(.TILE(4)) u_tile_4_edge (
-  .clk (clk), .rst_n (core_rst_n), .phase (phase), .slot (slot), .live (live), .kept (kept),
+  .clk (clk), .rst_n (core_rst_west_n), .phase (phase), .slot (slot), .live (live), .kept (kept),
   .feed_start (u_tile_4.feed_start), .feed_keep (u_tile_4.feed_keep)
 );
 
 bind mlse_top mlse_tile_edge_checks #(.TILE(5)) u_tile_5_edge (
-  .clk (clk), .rst_n (core_rst_n), .phase (phase), .slot (slot), .live (live), .kept (kept),
+  .clk (clk), .rst_n (core_rst_west_n), .phase (phase), .slot (slot), .live (live), .kept (kept),
   .feed_start (u_tile_5.feed_start), .feed_keep (u_tile_5.feed_keep)
 );
 
 bind mlse_top mlse_tile_edge_checks #(.TILE(6)) u_tile_6_edge (
-  .clk (clk), .rst_n (core_rst_n), .phase (phase), .slot (slot), .live (live), .kept (kept),
+  .clk (clk), .rst_n (core_rst_west_n), .phase (phase), .slot (slot), .live (live), .kept (kept),
   .feed_start (u_tile_6.feed_start), .feed_keep (u_tile_6.feed_keep)
 );
 
 bind mlse_top mlse_tile_edge_checks #(.TILE(7)) u_tile_7_edge (
-  .clk (clk), .rst_n (core_rst_n), .phase (phase), .slot (slot), .live (live), .kept (kept),
+  .clk (clk), .rst_n (core_rst_west_n), .phase (phase), .slot (slot), .live (live), .kept (kept),
   .feed_start (u_tile_7.feed_start), .feed_keep (u_tile_7.feed_keep)
 );

@@ -919,9 +919,9 @@ module mlse_tb;
     // the second by a segment in the first cycle that the core accepts
     rise = rise_cycle_offset();
     reset_fall_row = 40 + 16 * 30 + 5;
-    early_sop_row = reset_fall_row + rise + 1;
+    early_sop_row = reset_fall_row + rise + 2;
     second_fall_row = early_sop_row + 800;
-    second_first_row = second_fall_row + rise + 2;
+    second_first_row = second_fall_row + rise + 3;
     start_own_stream(second_first_row + 16 * 24 + 40);
     for (int start = 40; start + 16 <= early_sop_row - 1; start += 16)
       segment_starts.push_back(start);
@@ -1195,8 +1195,8 @@ module mlse_tb;
         ring.expect_refused(KindRead, AddrId, 32'd0, "request during core reset");
       end
     join
-    if (rise_row != early_sop_row - 1)
-      fail($sformatf("rst_n rose in row %0d, expected %0d", rise_row, early_sop_row - 1));
+    if (rise_row != early_sop_row - 2)
+      fail($sformatf("rst_n rose in row %0d, expected %0d", rise_row, early_sop_row - 2));
     // the ring side sees the rise two ring edges later; send in the cycle after that
     while (ring.cycle < rise_ring + 1) ring.align();
     $display("INFO first ring access after core reset sent %0d ring cycles after the rise",
@@ -1216,8 +1216,8 @@ module mlse_tb;
     // request in the first ring cycle that the ring side takes
     core_pulse_at(second_fall_row, rise_row);
     rise_ring = ring.cycle;
-    if (rise_row != second_first_row - 2)
-      fail($sformatf("rst_n rose in row %0d, expected %0d", rise_row, second_first_row - 2));
+    if (rise_row != second_first_row - 3)
+      fail($sformatf("rst_n rose in row %0d, expected %0d", rise_row, second_first_row - 3));
     while (ring.cycle < rise_ring + 1) ring.align();
     ring.transfer(4'd0, KindRead, AddrThresholds, 32'd0, kind, data, latency);
     if (kind != KindReply || data != ThresholdsReset)

@@ -4,6 +4,9 @@
 # step, when the default 30 extra iterations ran out
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 
-# The hold ECO (eco_hold.tcl) is not in the flow yet. Run in the fill step
-# of top-a12, its detailed_route, in a session of its own, rerouted every
-# net over the old wires (879,129 violations at 70% of its first pass).
+# Hold ECO on the routed database, in the fill step (eco_hold.tcl). In top-a12
+# the routed top missed hold by 21.5 ps in func on extracted parasitics, after
+# the global-route repair had left +4.7 ps on estimated wires. The margin
+# covers the difference between the stage's extraction and sign-off's.
+export PRE_FILLCELL_TCL = $(FLOW_TOP)/eco_hold.tcl
+export TOP_ECO_HOLD_MARGIN = 8

@@ -4,11 +4,16 @@
 # stage times the routed top on its extracted parasitics, at the fast corner
 # for hold and the slow one for setup, in each sign-off mode in turn (func,
 # then shift), and repairs what misses hold there by hold buffers. Cells that
-# were there before are LOCKED while the new ones are legalized, the nets
-# that a new cell splits lose their wires, and global and detailed routing
-# run incrementally. A net that the router cannot reach (DRT-1231) is
-# reported and stops the stage. The figures before and after go to the log
-# (TOP-ECO lines).
+# were there before are LOCKED while the new ones are legalized, and global
+# routing adds guides for the nets that a new cell splits. Detailed routing
+# then routes every signal net again on its guides: run on the routed
+# database in a session of its own, it does not take the old wires as the
+# nets' routes, and in top-a12, with only the 122 split nets' wires removed,
+# it routed all 18,247 nets over the old wires (879,129 violations at 70% of
+# its first pass). So every signal net's wires are removed first, while the
+# placement and the guides, on which the timing was read, stay. If no cell
+# is added, the routed database passes unchanged. The figures before and
+# after go to the log (TOP-ECO lines).
 
 proc top_eco_mode {mode} {
     set ::SIGNOFF_MODE $mode
@@ -35,7 +40,7 @@ proc top_eco_extract {name} {
 
 set ::clock_tree_built 1
 set block [ord::get_db_block]
-set margin [expr {[info exists ::env(TOP_ECO_HOLD_MARGIN)] ? $::env(TOP_ECO_HOLD_MARGIN) : 5}]
+set margin [expr {[info exists ::env(TOP_ECO_HOLD_MARGIN)] ? $::env(TOP_ECO_HOLD_MARGIN) : 8}]
 
 top_eco_extract 5_2_route_eco_before
 top_eco_report before
@@ -86,15 +91,22 @@ if {[llength $added]} {
             dict set touched [$net getName] $net
         }
     }
-    dict for {name net} $touched {
+    utl::info FLW 1142 "TOP-ECO [dict size $touched] nets split or changed by the new cells"
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+if {[llength $added]} {
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
+            incr cleared
         }
     }
-    utl::info FLW 1142 "TOP-ECO [dict size $touched] nets rerouted"
+    utl::info FLW 1144 "TOP-ECO wires of $cleared signal nets removed for detailed routing"
 }
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 if {[llength $added]} {
     set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
