@@ -174,12 +174,12 @@ and routing. The sweep over ``S`` = 1, 8 and 16 mod 32 is now run in full:
 ``grid_edges`` ends with a core reset and a stream of its own that re-arms at
 ``S`` = 16 and then at ``S`` = 33 (1 mod 32), and its S = 33 part was seen to
 fail when the records were not cleared at arm. The tile-edge assertions on
-``feed_start`` and ``feed_keep`` (X9) and the output buffer's bank opposition
-(X13) are written as bound checks (testbench README, Bound checks), each
-seen to fail on a scratch fault. The sign-off command refuses a bench that
-reaches inside the design, so they run in ``make bound-checks`` and in CI,
-not in the sign-off bench or its mutation check. The other assertions that
-the entries name, among them X4's ``tbl_write`` timing, are still not
+``feed_start`` and ``feed_keep`` (X9), the ``tbl_write`` timing of X4 and
+the output buffer's bank opposition (X13) are written as bound checks
+(testbench README, Bound checks), each seen to fail on a scratch fault. The
+sign-off command refuses a bench that reaches inside the design, so they run
+in ``make bound-checks`` and in CI, not in the sign-off bench or its
+mutation check. The other assertions that the entries name are still not
 written.
 
 .. list-table::
@@ -252,15 +252,20 @@ written.
      - the change's figure of two symbols holds, but the plan's Adaptation
        table and the model were wrong (high)
      - The plan's Adaptation section has the ``f5`` row and the new use
-       cycles. The model is still to follow. In the RTL the adaptation
-       unit's broadcast outputs are connected to the outputs of the
-       broadcast relay instead of its inputs, which gives those nets two
-       drivers and leaves the relay's inputs undriven. This must be
-       corrected before the case can pass.
-     - New case: an adaptation update whose use in ``f0+6`` against ``f0+7``
-       changes the output. To be run. An assertion that ``tbl_write`` at a
-       tile's north edge follows an updating ``f0`` by exactly 5 cycles has
-       not been written.
+       cycles. The model follows (a frame's entry is used from
+       ``f0+7``), and the adaptation unit's broadcast outputs now drive the
+       relay's inputs.
+     - The case ``grid_edges`` aims ties at an updated entry, and its
+       generator fails unless a use from ``f0+6`` or ``f0+8`` changes the
+       decisions, so the bench shows the use from ``f0+7``. The bound check
+       ``tbl_write_cycle``
+       requires ``tbl_write`` at every tile's pins in exactly ``f0+5`` of an
+       updating frame and ``f1+2`` of a ring table write (``f0+6`` and
+       ``f1+3`` at the east tiles) and in no other cycle, and two more check
+       the index and entry. All three pass in ``make bound-checks`` and
+       judge writes in nine of its fourteen runs. With the east tiles'
+       strobe a cycle late, ``tbl_write_cycle`` fails all nine, where the
+       bench alone fails only ``workload``.
    * - X5
      - A relay that the placer leaves at one end of its span still leaves a
        one-cycle path across most of the die. The single feed relay sends

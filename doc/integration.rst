@@ -15,60 +15,40 @@ plan. Each figure below names the run it comes from.
 Outline
 =======
 
-The outline below is that of the top's current floorplan, read from
-``2_floorplan.odb`` of run top-r4. Its earlier routed runs (top-r3, top-s2)
-had a 529.2 x 230.04 um outline, so any figure taken from them is for that
-outline.
+The tables below are read from the top's floorplan database by
+``measure/pin_table.py``, which writes them with the pin table into
+``integration_pins.rst``. Each title names the run whose database was read.
+They are redone for a run with ``make integration-pins MEASURE_PINS_RUN=NAME``,
+and ``MEASURE_PINS_ODB`` points the target at another database of the run,
+such as its ``6_final.odb``.
 
-=======================  ===================================  =======
-item                     value                                run
-=======================  ===================================  =======
-die                      560.52 x 219.24 um, origin (0, 0)    top-a12
-core                     (1.08, 1.08) to (559.44, 218.16) um  top-a12
-tiles                    two rows of four, 105.84 x 96.12 um  top-r4
-south row, R0            y = 8.64 um                          top-r4
-north row, MX            y = 114.48 um                        top-r4
-tile columns             x = 57.024, 172.8, 288.576, 404.352  top-r4
-signal layers            M1 to M7                             top-r4
-supply layers and pins   M8 and M9 mesh, pins on M9           top-r4
-=======================  ===================================  =======
+.. include:: integration_pins.rst
+   :start-after: .. begin outline
+   :end-before: .. end outline
 
 The block uses every routing layer up to M9 and its LEF blocks them all, so
 the chip cannot route over it. The four input SRAMs stand at the west end,
-and the two output SRAMs and the 64x28 table at the east end.
+and the two output SRAMs and the 64x28 table at the east end. The routed
+runs top-r3 and top-s2 had a 529.2 x 230.04 um outline, so any figure taken
+from them is for that outline.
 
 Pins
 ====
 
-Every signal pin is on M4 (west and east edges) or M5 (north and south
-edges). The span is the range of pin centres along the edge, in um from the
-die's origin, as placed in the floorplan of top-r4. The die grew by 14.04 um at its east end in
-top-a12, so the north and south pins east of the tiles have moved since, and
-this table has not been redone from that floorplan (``flow/top/floorplan_targets.json``
-holds the current spans).
+The pin table comes from the same database as the outline. A pin's edge is
+the edge of the die that its shape touches, and the span is the range of pin
+centres along that edge in um from the die's origin (y on the west and east
+edges, x on the north and south edges). A bus gets one row for each edge and
+layer it uses, and a further row wherever its pins lie more than 10 um apart
+along the edge, with the bits of that row in brackets. That is why the scan
+pins appear once for each channel west of a tile column, with bit 19 at the
+east end. The generator stops without writing the table when a signal
+port has no pin, a pin has no shape, or a shape lies off the die's edges or
+in a corner.
 
-===================  ====  ======  =====  =================
-port                 bits  edge    layer  span, um
-===================  ====  ======  =====  =================
-``sample_data``      112   west    M4     104.364 - 115.020
-``sample_valid``     1     west    M4     104.268
-``sample_sop``       1     west    M4     104.172
-``decision_data``    28    east    M4     107.148 - 112.332
-``decision_valid``   1     east    M4     106.956
-``decision_sop``     1     east    M4     106.764
-``ring_clk``         1     north   M5     518.604
-``ring_rst_n``       1     north   M5     518.796
-``ring_in_valid``    1     north   M5     518.988
-``ring_in_data``     46    north   M5     519.180 - 527.820
-``ring_out_valid``   1     north   M5     528.012
-``ring_out_data``    46    north   M5     528.204 - 536.844
-``clk``              1     south   M5     284.412
-``rst_n``            1     south   M5     284.028
-``scan_en``          1     south   M5     284.220
-``test_mode``        1     south   M5     284.604
-``scan_in``          20    south   M5     53.148 - 527.628
-``scan_out``         20    south   M5     53.340 - 527.820
-===================  ====  ======  =====  =================
+.. include:: integration_pins.rst
+   :start-after: .. begin pins
+   :end-before: .. end pins
 
 Clocks
 ======

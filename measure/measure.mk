@@ -131,3 +131,44 @@ floorplan-metrics-selftest:
 	$(MEASURE_CASE) --case "channel limit lowered to 5 um" --expect "FAIL row 0: u_tile_0 | u_tile_1" -- \
 	    $(MEASURE_PYTHON) -B $(MEASURE_DIR)/floorplan_metrics.py --work $(MEASURE_SELFTEST) --stage $(MEASURE_STAGE) \
 	    --tile-odb $(MEASURE_TILE_ODB) --top-odb $(MEASURE_TOP_ODB) --channel-max-um 5
+
+# Outline and pin tables of the integration notes, from the top's floorplan
+#
+#   make integration-pins MEASURE_PINS_RUN=top-a13
+#   make integration-pins-selftest
+MEASURE_PINS_ODB ?= $(MEASURE_TOP_RESULTS)/2_floorplan.odb
+MEASURE_PINS_RUN ?=
+MEASURE_PINS_OUT ?= $(MEASURE_ROOT)/doc/integration_pins.rst
+MEASURE_PINS_WORK ?= $(MEASURE_ROOT)/build/measure/integration-pins
+MEASURE_PINS = $(MEASURE_PYTHON) -B $(MEASURE_DIR)/pin_table.py
+MEASURE_SPOIL = openroad -python -no_init -threads 1 $(MEASURE_DIR)/pin_table.py --odb $(MEASURE_PINS_ODB)
+
+.PHONY: integration-pins integration-pins-selftest
+
+integration-pins:
+	mkdir -p $(MEASURE_PINS_WORK)
+	cd $(MEASURE_ROOT) && $(MEASURE_PINS) --odb $(MEASURE_PINS_ODB) --run "$(MEASURE_PINS_RUN)" \
+	    --out $(MEASURE_PINS_OUT) --work $(MEASURE_PINS_WORK) \
+	    2>&1 | tee $(MEASURE_PINS_WORK).log; exit $${PIPESTATUS[0]}
+
+# Each bad copy must fail and leave no fragment behind
+integration-pins-selftest:
+	mkdir -p $(MEASURE_SELFTEST)
+	for fault in no_pins no_box inside; do \
+	    $(MEASURE_SPOIL) --spoil $$fault --copy $(MEASURE_SELFTEST)/top_$$fault.odb \
+	        > $(MEASURE_SELFTEST)/top_$$fault.log 2>&1 || { tail -5 $(MEASURE_SELFTEST)/top_$$fault.log; exit 1; }; \
+	done
+	rm -f $(MEASURE_SELFTEST)/integration_pins.rst
+	$(MEASURE_CASE) --case "top copy with every signal pin removed" --expect "has no pins on its" -- \
+	    $(MEASURE_PINS) --odb $(MEASURE_SELFTEST)/top_no_pins.odb --run selftest \
+	    --out $(MEASURE_SELFTEST)/integration_pins.rst --work $(MEASURE_SELFTEST)/pins
+	$(MEASURE_CASE) --case "top copy with the box of clk removed" --expect "port clk has a pin with no box" -- \
+	    $(MEASURE_PINS) --odb $(MEASURE_SELFTEST)/top_no_box.odb --run selftest \
+	    --out $(MEASURE_SELFTEST)/integration_pins.rst --work $(MEASURE_SELFTEST)/pins
+	$(MEASURE_CASE) --case "top copy with clk moved 5 um into the die" --expect "port clk has a pin off every edge" -- \
+	    $(MEASURE_PINS) --odb $(MEASURE_SELFTEST)/top_inside.odb --run selftest \
+	    --out $(MEASURE_SELFTEST)/integration_pins.rst --work $(MEASURE_SELFTEST)/pins
+	$(MEASURE_CASE) --case "no run name" --expect "no run name given" -- \
+	    $(MEASURE_PINS) --odb $(MEASURE_PINS_ODB) --run "" \
+	    --out $(MEASURE_SELFTEST)/integration_pins.rst --work $(MEASURE_SELFTEST)/pins
+	test ! -e $(MEASURE_SELFTEST)/integration_pins.rst

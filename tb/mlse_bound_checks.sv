@@ -77,6 +77,149 @@ module mlse_tile_edge_checks #(
 
 endmodule
 
+// Broadcast writes at one tile's pins. A frame that updates in f0 writes the
+// table and loads the broadcast register in f3, so its entry is on a west
+// tile's tbl_write in f0+5 and on an east one's in f0+6. A ring write served
+// in f1 does both in f1 and is at the pins in f1+2, or f1+3 in the east.
+module mlse_broadcast_checks
+  import mlse_pkg::*;
+#(
+  parameter int TILE = 0
+) (
+  input logic                  clk,
+  input logic                  rst_n,
+  input logic                  test_mode,
+  input logic                  update,
+  input logic [5:0]            report_index,
+  input logic [TABLE_BITS-1:0] frame_table_value,
+  input logic                  ring_serve,
+  input logic                  table_write,
+  input logic [5:0]            table_index,
+  input logic [TABLE_BITS-1:0] table_write_data,
+  input logic                  tbl_write,
+  input logic [5:0]            tbl_index,
+  input logic [ENTRY_BITS-1:0] tbl_entry
+);
+
+  // columns 2 and 3 take the second broadcast stage
+  localparam int LATE = (TILE % 4 >= 2) ? 1 : 0;
+  localparam int FRAME_DELAY = 5 + LATE;
+  localparam int RING_DELAY = 2 + LATE;
+
+  // a frame is in stage 2 during its f3
+  localparam int FRAME_F3_STAGE = 2;
+
+  logic                  ready = 1'b0;
+  logic                  quiet;
+  logic                  ring_write;
+  logic [ENTRY_BITS-1:0] frame_entry_now;
+  logic [ENTRY_BITS-1:0] ring_entry_now;
+
+  logic                  frame_due [FRAME_DELAY];
+  logic [5:0]            frame_index [FRAME_DELAY];
+  logic [ENTRY_BITS-1:0] frame_entry [FRAME_DELAY];
+  logic                  ring_due [RING_DELAY];
+  logic [5:0]            ring_index [RING_DELAY];
+  logic [ENTRY_BITS-1:0] ring_entry [RING_DELAY];
+
+  logic                  frame_at_pins;
+  logic                  ring_at_pins;
+  int                    frames_seen = 0;
+  int                    rings_seen = 0;
+  int                    unchecked = 0;
+
+  // Scan can leave any value in the broadcast stages, so the check starts
+  // only at a core reset made outside test mode.
+  always_ff @(posedge clk) begin
+    if (test_mode) begin
+      ready <= 1'b0;
+    end else if (!rst_n) begin
+      ready <= 1'b1;
+    end
+  end
+
+  assign quiet = !rst_n || test_mode || !ready;
+  assign ring_write = ring_serve && table_write;
+
+  // expected entries
+  mlse_entry_convert u_frame_convert (
+    .table_value (frame_table_value),
+    .entry       (frame_entry_now)
+  );
+
+  mlse_entry_convert u_ring_convert (
+    .table_value (table_write_data),
+    .entry       (ring_entry_now)
+  );
+
+  // The frame's entry is known only in its f3, from the value the table
+  // takes then, so it joins the delay line there.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int stage = 0; stage < FRAME_DELAY; stage++) frame_due[stage] <= 1'b0;
+      for (int stage = 0; stage < RING_DELAY; stage++) ring_due[stage] <= 1'b0;
+    end else begin
+      frame_due[0] <= update;
+      frame_index[0] <= report_index;
+      for (int stage = 1; stage < FRAME_DELAY; stage++) begin
+        frame_due[stage] <= frame_due[stage - 1];
+        frame_index[stage] <= frame_index[stage - 1];
+        frame_entry[stage] <= stage == FRAME_F3_STAGE + 1 ? frame_entry_now : frame_entry[stage - 1];
+      end
+
+      ring_due[0] <= ring_write;
+      ring_index[0] <= table_index;
+      ring_entry[0] <= ring_entry_now;
+      for (int stage = 1; stage < RING_DELAY; stage++) begin
+        ring_due[stage] <= ring_due[stage - 1];
+        ring_index[stage] <= ring_index[stage - 1];
+        ring_entry[stage] <= ring_entry[stage - 1];
+      end
+    end
+  end
+
+  assign frame_at_pins = frame_due[FRAME_DELAY - 1];
+  assign ring_at_pins = ring_due[RING_DELAY - 1];
+
+  // checks at the pins
+  // The count form also fails when a frame and a ring write fall due in one
+  // cycle, since one strobe cannot carry both entries.
+  tbl_write_cycle : assert property (
+    @(posedge clk) disable iff (quiet)
+    2'(tbl_write) == 2'(frame_at_pins) + 2'(ring_at_pins)
+  ) else $error("tile %0d: tbl_write %b at its pins, frame write %b and ring write %b due", TILE,
+                tbl_write, frame_at_pins, ring_at_pins);
+
+  tbl_write_frame_entry : assert property (
+    @(posedge clk) disable iff (quiet)
+    frame_at_pins |-> tbl_index == frame_index[FRAME_DELAY - 1]
+                      && tbl_entry == frame_entry[FRAME_DELAY - 1]
+  ) else $error("tile %0d: frame write of index %0d entry %h due, pins show index %0d entry %h",
+                TILE, frame_index[FRAME_DELAY - 1], frame_entry[FRAME_DELAY - 1], tbl_index,
+                tbl_entry);
+
+  tbl_write_ring_entry : assert property (
+    @(posedge clk) disable iff (quiet)
+    ring_at_pins |-> tbl_index == ring_index[RING_DELAY - 1]
+                     && tbl_entry == ring_entry[RING_DELAY - 1]
+  ) else $error("tile %0d: ring write of index %0d entry %h due, pins show index %0d entry %h",
+                TILE, ring_index[RING_DELAY - 1], ring_entry[RING_DELAY - 1], tbl_index,
+                tbl_entry);
+
+  always @(posedge clk) begin
+    if (quiet) begin
+      unchecked += int'(tbl_write);
+    end else begin
+      frames_seen += int'(frame_at_pins);
+      rings_seen += int'(ring_at_pins);
+    end
+  end
+
+  final $display("INFO bound checks: tile %0d had %0d frame and %0d ring table writes, %0d unchecked",
+                 TILE, frames_seen, rings_seen, unchecked);
+
+endmodule
+
 // The decision RAMs of the output buffer: a write and a read in one cycle go to
 // opposite banks, since a bank takes only one access and the write wins.
 module mlse_bank_checks (
@@ -183,4 +326,68 @@ bind mlse_top mlse_tile_edge_checks #(.TILE(6)) u_tile_6_edge (
 bind mlse_top mlse_tile_edge_checks #(.TILE(7)) u_tile_7_edge (
   .clk (clk), .rst_n (core_rst_west_n), .phase (phase), .slot (slot), .live (live), .kept (kept),
   .feed_start (u_tile_7.feed_start), .feed_keep (u_tile_7.feed_keep)
+);
+
+bind mlse_top mlse_broadcast_checks #(.TILE(0)) u_tile_0_broadcast (
+  .clk (clk), .rst_n (core_rst_mid_n), .test_mode (test_mode), .update (u_adaptation.update),
+  .report_index (report_index), .frame_table_value (u_adaptation.ram_write_data),
+  .ring_serve (u_adaptation.ring_serve), .table_write (table_write), .table_index (table_index),
+  .table_write_data (table_write_data), .tbl_write (u_tile_0.tbl_write),
+  .tbl_index (u_tile_0.tbl_index), .tbl_entry (u_tile_0.tbl_entry)
+);
+
+bind mlse_top mlse_broadcast_checks #(.TILE(1)) u_tile_1_broadcast (
+  .clk (clk), .rst_n (core_rst_mid_n), .test_mode (test_mode), .update (u_adaptation.update),
+  .report_index (report_index), .frame_table_value (u_adaptation.ram_write_data),
+  .ring_serve (u_adaptation.ring_serve), .table_write (table_write), .table_index (table_index),
+  .table_write_data (table_write_data), .tbl_write (u_tile_1.tbl_write),
+  .tbl_index (u_tile_1.tbl_index), .tbl_entry (u_tile_1.tbl_entry)
+);
+
+bind mlse_top mlse_broadcast_checks #(.TILE(2)) u_tile_2_broadcast (
+  .clk (clk), .rst_n (core_rst_mid_n), .test_mode (test_mode), .update (u_adaptation.update),
+  .report_index (report_index), .frame_table_value (u_adaptation.ram_write_data),
+  .ring_serve (u_adaptation.ring_serve), .table_write (table_write), .table_index (table_index),
+  .table_write_data (table_write_data), .tbl_write (u_tile_2.tbl_write),
+  .tbl_index (u_tile_2.tbl_index), .tbl_entry (u_tile_2.tbl_entry)
+);
+
+bind mlse_top mlse_broadcast_checks #(.TILE(3)) u_tile_3_broadcast (
+  .clk (clk), .rst_n (core_rst_mid_n), .test_mode (test_mode), .update (u_adaptation.update),
+  .report_index (report_index), .frame_table_value (u_adaptation.ram_write_data),
+  .ring_serve (u_adaptation.ring_serve), .table_write (table_write), .table_index (table_index),
+  .table_write_data (table_write_data), .tbl_write (u_tile_3.tbl_write),
+  .tbl_index (u_tile_3.tbl_index), .tbl_entry (u_tile_3.tbl_entry)
+);
+
+bind mlse_top mlse_broadcast_checks #(.TILE(4)) u_tile_4_broadcast (
+  .clk (clk), .rst_n (core_rst_mid_n), .test_mode (test_mode), .update (u_adaptation.update),
+  .report_index (report_index), .frame_table_value (u_adaptation.ram_write_data),
+  .ring_serve (u_adaptation.ring_serve), .table_write (table_write), .table_index (table_index),
+  .table_write_data (table_write_data), .tbl_write (u_tile_4.tbl_write),
+  .tbl_index (u_tile_4.tbl_index), .tbl_entry (u_tile_4.tbl_entry)
+);
+
+bind mlse_top mlse_broadcast_checks #(.TILE(5)) u_tile_5_broadcast (
+  .clk (clk), .rst_n (core_rst_mid_n), .test_mode (test_mode), .update (u_adaptation.update),
+  .report_index (report_index), .frame_table_value (u_adaptation.ram_write_data),
+  .ring_serve (u_adaptation.ring_serve), .table_write (table_write), .table_index (table_index),
+  .table_write_data (table_write_data), .tbl_write (u_tile_5.tbl_write),
+  .tbl_index (u_tile_5.tbl_index), .tbl_entry (u_tile_5.tbl_entry)
+);
+
+bind mlse_top mlse_broadcast_checks #(.TILE(6)) u_tile_6_broadcast (
+  .clk (clk), .rst_n (core_rst_mid_n), .test_mode (test_mode), .update (u_adaptation.update),
+  .report_index (report_index), .frame_table_value (u_adaptation.ram_write_data),
+  .ring_serve (u_adaptation.ring_serve), .table_write (table_write), .table_index (table_index),
+  .table_write_data (table_write_data), .tbl_write (u_tile_6.tbl_write),
+  .tbl_index (u_tile_6.tbl_index), .tbl_entry (u_tile_6.tbl_entry)
+);
+
+bind mlse_top mlse_broadcast_checks #(.TILE(7)) u_tile_7_broadcast (
+  .clk (clk), .rst_n (core_rst_mid_n), .test_mode (test_mode), .update (u_adaptation.update),
+  .report_index (report_index), .frame_table_value (u_adaptation.ram_write_data),
+  .ring_serve (u_adaptation.ring_serve), .table_write (table_write), .table_index (table_index),
+  .table_write_data (table_write_data), .tbl_write (u_tile_7.tbl_write),
+  .tbl_index (u_tile_7.tbl_index), .tbl_entry (u_tile_7.tbl_entry)
 );
