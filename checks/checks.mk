@@ -13,7 +13,8 @@ TILE_ODB ?= $(CHECKS_ROOT)/build/flow/tile/results/asap7/mlse_tile/base/6_final.
 TOP_ODB ?= $(CHECKS_ROOT)/build/flow/top/results/asap7/mlse_top/base/6_final.odb
 
 CELL_MODELS := $(CHECKS_WORK)/cells/asap7_cells.v
-SRAM_MODELS := $(wildcard $(CHECKS_ROOT)/tb/models/*.sv)
+# the clock gate's model is the bound checks'; the cell models carry their own
+SRAM_MODELS := $(filter-out %/icg_cell.sv,$(wildcard $(CHECKS_ROOT)/tb/models/*.sv))
 
 # The databases are never prerequisites, so that no flow stage is started
 # from here. A missing one fails the recipe.

@@ -238,33 +238,34 @@ proc top_build_tile_trunk {cell pad_cell} {
         set axis [expr {$axis + $y / [llength $::top_tile_clocks]}]
     }
 
-    # Buffers and nets
+    # Buffers and nets. A net never takes its driver's name, since instances
+    # and nets share one name space in the Verilog netlist.
     set root [top_place_buffer clk_tile_root $cell $port_x [expr {$core_bottom + 1.0}]]
     [$root findITerm A] connect $port_net
-    set rise_net [odb::dbNet_create $block clk_tile_rise]
+    set rise_net [odb::dbNet_create $block clk_tile_rise_net]
     [$root findITerm Y] connect $rise_net
     set rise_y [expr {($core_bottom + $axis) / 2.0}]
     set rise [top_place_buffer clk_tile_rise $cell $port_x $rise_y]
     [$rise findITerm A] connect $rise_net
-    set centre_net [odb::dbNet_create $block clk_tile_centre]
+    set centre_net [odb::dbNet_create $block clk_tile_centre_net]
     [$rise findITerm Y] connect $centre_net
 
     set centre_x [top_mean $column_xs]
     set centre [top_place_buffer clk_tile_centre $cell $centre_x $axis]
     [$centre findITerm A] connect $centre_net
-    set branch_net [odb::dbNet_create $block clk_tile_branch]
+    set branch_net [odb::dbNet_create $block clk_tile_branch_net]
     [$centre findITerm Y] connect $branch_net
 
     foreach side {west east} pair [list [lrange $column_xs 0 1] [lrange $column_xs 2 3]] {
         set branch [top_place_buffer clk_tile_$side $cell [top_mean $pair] $axis]
         [$branch findITerm A] connect $branch_net
-        set side_net [odb::dbNet_create $block clk_tile_$side]
+        set side_net [odb::dbNet_create $block clk_tile_${side}_net]
         [$branch findITerm Y] connect $side_net
         foreach x $pair {
             set column [lsearch -exact $column_xs $x]
             set leaf [top_place_buffer clk_tile_column_$column $cell $x $axis]
             [$leaf findITerm A] connect $side_net
-            set leaf_net [odb::dbNet_create $block clk_tile_column_$column]
+            set leaf_net [odb::dbNet_create $block clk_tile_column_${column}_net]
             [$leaf findITerm Y] connect $leaf_net
             foreach pin [dict get $columns $x] {
                 [lindex $pin 0] connect $leaf_net
@@ -313,7 +314,7 @@ proc top_build_tile_trunk {cell pad_cell} {
         if {$early_side eq "trunk" && $arrival >= $flop_mean - 10.0} break
         if {$early_side eq "register" && $arrival <= $flop_mean + 10.0} break
         if {$early_side eq "trunk"} {
-            insert_buffer -buffer_cell $pad_cell -net clk_tile_rise \
+            insert_buffer -buffer_cell $pad_cell -net clk_tile_rise_net \
                 -location [list $port_x [expr {$core_bottom + 3.0 + $trunk_pad}]] \
                 -buffer_name clk_tile_pad_$trunk_pad -net_name clk_tile_pad_net_$trunk_pad
             incr trunk_pad
