@@ -8,12 +8,19 @@ import json
 import os
 import sys
 
-KEEP = (
-    "bench_decisions_per_cycle", "bench_latency_cycles", "bench_latency_spread_cycles",
-    "synth_cells", "die_area_um2", "core_area_um2", "cell_area_um2", "wire_length_um",
-    "power_mw", "period_ns", "setup_slack_ns", "hold_slack_ns", "timed_endpoints",
-    "exceptions", "excepted_endpoints", "ir_drop_pct", "drc_violations",
-)
+
+def recorded_figures(report, folder):
+    # the figures that sign-off's record check compares, as its checks flag them
+    figures = []
+    for check in report["checks"].values():
+        for key, figure in (check.get("figures") or {}).items():
+            if isinstance(figure, dict) and figure.get("recorded"):
+                if key not in report["figures"]:
+                    sys.exit(f"signoff_csv: {folder} flags {key} as recorded but has no value for it")
+                figures.append(key)
+    if not figures:
+        sys.exit(f"signoff_csv: {folder} has no recorded figure")
+    return figures
 
 
 def main():
@@ -24,9 +31,7 @@ def main():
     for item in runs:
         run, folder = item.split("=", 1)
         report = json.load(open(os.path.join(folder, "report.json")))
-        for key in KEEP:
-            if key not in report["figures"]:
-                sys.exit(f"signoff_csv: {folder} has no figure {key}")
+        for key in recorded_figures(report, folder):
             rows.append((report["name"], run, report["verdict"], key, report["figures"][key]))
     with open(out, "w", newline="") as handle:
         writer = csv.writer(handle)

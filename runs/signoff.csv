@@ -14,8 +14,6 @@ mlse_tile,tile-s6,PASS,hold_slack_ns,0.006678
 mlse_tile,tile-s6,PASS,timed_endpoints,18490
 mlse_tile,tile-s6,PASS,exceptions,4
 mlse_tile,tile-s6,PASS,excepted_endpoints,0
-mlse_tile,tile-s6,PASS,ir_drop_pct,0.3067142857142857
-mlse_tile,tile-s6,PASS,drc_violations,0
 mlse_top,top-s2,OPEN,bench_decisions_per_cycle,14.0
 mlse_top,top-s2,OPEN,bench_latency_cycles,255.0
 mlse_top,top-s2,OPEN,bench_latency_spread_cycles,0.0
@@ -31,5 +29,4 @@ mlse_top,top-s2,OPEN,hold_slack_ns,-0.034863
 mlse_top,top-s2,OPEN,timed_endpoints,7869
 mlse_top,top-s2,OPEN,exceptions,12
 mlse_top,top-s2,OPEN,excepted_endpoints,1538
-mlse_top,top-s2,OPEN,ir_drop_pct,3.667999999999989
-mlse_top,top-s2,OPEN,drc_violations,0
+mlse_top,top-s2,OPEN,max_delays_ns,11.054
