@@ -6,14 +6,22 @@
 # router cleared its last overflow by sending nets under the south tiles and
 # back up the gaps, among them the east arm event (549 ps on one buffered
 # segment, -536.7 ps after global route). The most critical tenth of the nets
-# is routed first. A trial on top-a13's clock tree database with this and
-# resistance-aware layer assignment gave -8.8 ps, but with resistance-aware
-# routing the flow's repair stopped in its first incremental route (GRT-0183,
-# heap underflow in 3D maze routing on a net that repair had just split).
+# is routed first, and resistance-aware layer assignment keeps long nets on
+# the thick layers. A trial on top-a13's clock tree database gave -8.8 ps
+# before repair, where routing the critical nets first alone changed nothing
+# (the same 506,573 um and -335.5 ps).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 \
     -critical_nets_percentage 10 -verbose
+export ENABLE_RESISTANCE_AWARE = 1
 
-# Hold ECO on the routed database, in the fill step (eco_hold.tcl). In top-a12
+# With resistance-aware routing, the flow's repair after global route stopped
+# in its first incremental route (GRT-0183, heap underflow in 3D maze routing
+# on a net that repair had just split). That repair is skipped, and the setup
+# and hold that it would have mended are repaired on extracted parasitics in
+# the ECO stage below.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Timing ECO on the routed database, in the fill step (eco_hold.tcl). In top-a12
 # the routed top missed hold by 21.5 ps in func on extracted parasitics, after
 # the global-route repair had left +4.7 ps on estimated wires. The margin
 # covers the difference between the stage's extraction and sign-off's.

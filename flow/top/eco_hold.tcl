@@ -1,9 +1,10 @@
-# Hold ECO on the routed top, before fill (PRE_FILLCELL_TCL)
+# Timing ECO on the routed top, before fill (PRE_FILLCELL_TCL)
 #
-# The tree's and global route's hold repair work on estimated wires. This
-# stage times the routed top on its extracted parasitics, at the fast corner
-# for hold and the slow one for setup, in each sign-off mode in turn (func,
-# then shift), and repairs what misses hold there by hold buffers. Cells that
+# The tree's repair works on estimated wires, and the repair after global
+# route is skipped (config_route.mk). This stage times the routed top on its
+# extracted parasitics, at the fast corner for hold and the slow one for
+# setup, repairs setup in func, and then what misses hold in each sign-off
+# mode in turn (func, then shift) by hold buffers. Cells that
 # were there before are LOCKED while the new ones are legalized, and global
 # routing adds guides for the nets that a new cell splits. Detailed routing
 # then routes every signal net again on its guides: run on the routed
@@ -51,6 +52,9 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+top_eco_mode func
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_buffer_percent 2 -verbose
+
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 foreach mode {func shift} {
     top_eco_mode $mode
