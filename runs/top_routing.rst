@@ -479,3 +479,109 @@ until its routing keeps to the changed nets (``signoff help closing``,
 section ECOs, describes two ways). The routed database
 ``5_2_route.odb`` of top-a12 is kept. No fill, extraction for sign-off or
 sign-off run was made from it.
+
+top-a13: the core reset in three copies, resistance-aware global route
+---------------------------------------------------------------------
+
+Timed on top-a12's routed database with its extraction (both corners, func),
+145 of the 161 failing endpoints started at the core reset's synchronizer.
+Between the test-mode select at the synchronizer and the output buffer's
+reset gates, the reset ran through about 860 ps of repeaters strung along
+the channel, and the record bits' own enable logic came after that. The core
+reset now passes a third stage in three copies, one for each third of the
+die, each cleared asynchronously by ``rst_n`` like the synchronizer, so that
+the core enters reset as before and leaves it one cycle later, at the third
+rising edge of ``clk`` (commit 387e0c5, with the model, the case files, the
+bench and the plan). The bench passed 16 of 16 items and the bound checks
+passed, and sign-off's crossings check passed on the new netlist.
+
+With the same placement scripts, top-a13's clock tree stage ended at
++3.31 ps of setup and +9.19 ps of hold (top-a12: -30.21 and +9.57 ps).
+
+Its first global route converged in 25 extra iterations, but the repair
+after it began at -335.5 ps (178 endpoints). On the guides, written by a
+separate global route of the clock tree database (``-536.7`` ps before any
+repair), the worst path is the east copy's arm event from its relay in the
+middle of the channel:
+
+.. code-block:: text
+
+     1   68.6   16.8   30.7  656.6 v wire9239/Y (BUFx16f_ASAP7_75t_SL)
+     2   20.2   85.5  548.9 1205.5 v wire9238/Y (BUFx16f_ASAP7_75t_SL)
+
+The net between those two buffers (x 314 to 433 um, both on the channel's
+axis) has guides from x 314 west to the gap at x 285, down that gap to the
+strip at the die's south edge (y 4 um), east along it on M2 to the next gap
+at x 397, up that gap and on to x 433: about 360 um of M2 and M3 for 120 um
+of pins. This is the band of wires round the south tile of the third column
+that top-a12's routed picture shows; there the nets were not critical.
+
+A trial on top-a13's clock tree database, and the flow itself, timed on
+global-route parasitics before any repair:
+
+================================================  ==========  ==========================
+global route                                      wire        worst setup
+================================================  ==========  ==========================
+the flow's (60 extra iterations), trial           506,573 um  -536.7 ps
+the same in the flow                              506,573 um  -335.5 ps after repair_design
+critical tenth of the nets first, in the flow     506,573 um  -335.5 ps after repair_design
+critical nets first, resistance-aware, trial      498,145 um  -8.8 ps
+================================================  ==========  ==========================
+
+Routing the critical nets first gave the very same route. With
+resistance-aware routing, the flow's repair after global route stopped in
+its first incremental route (GRT-0183, heap underflow in 3D maze routing on
+a net that the repair had just split), so that repair is now skipped and the
+routed top is repaired on extracted parasitics in the ECO stage instead
+(setup in func, then hold in func and shift).
+
+The ECO stage, with every signal net's wires removed before its detailed
+route, was first run on top-a12's routed database. It added 89 cells (178
+nets split or changed), and its detailed route took 37 minutes at 6 threads
+and ended with the same one violation:
+
+======  =====================  =====================
+mode    before, setup / hold   after, setup / hold
+======  =====================  =====================
+func    -119.0 / -21.5 ps      -114.1 / +3.4 ps
+shift   +476.4 / +2.4 ps       +447.9 / +5.0 ps
+======  =====================  =====================
+
+The clock trunk's nets had taken their buffers' names, which a Verilog
+netlist cannot hold, so the project's scan shift check could not compile the
+new top (eight names); they are now named apart. On top-a13's clock tree
+database the scan shift check then passed through all 20 chains, and the
+four-state check passed on the RTL and the gates.
+
+The recorded top-a13 then ran from its clock tree database with the trunk's
+nets renamed and the route settings above (commit f468f32). Its global route
+had no overflow after 25 extra iterations (811,694 units of demand, 500,125
+um) and, with the repair after it skipped, detailed routing took 31 minutes
+54 seconds at 6 threads and ended with no violation (464,629 um). The ECO
+stage then read the routed top on its own extraction:
+
+======  =====================  =====================
+mode    before, setup / hold   after, setup / hold
+======  =====================  =====================
+func    -67.0 / -28.7 ps       -11.0 / +4.4 ps
+shift   +469.7 / -8.5 ps       +456.3 / +6.5 ps
+======  =====================  =====================
+
+It resized or added 198 cells (426 nets split or changed), and its detailed
+route of every signal net took 30 minutes 42 seconds and again ended with no
+violation. Fill, the final report and the GDS merge followed.
+
+The setup repair stopped at -11.9 ps on ``u_adaptation/f3_var_sum[14]``.
+Before it, the worst path was:
+
+.. code-block:: text
+
+    464.6  u_adaptation/f2_error_magnitude[3]$_DFF_P_/CLK   (launch clock)
+   1514.3  ^ u_adaptation/f3_var_sum[14]$_DFF_P_/D
+    410.5  capture clock at u_adaptation/f3_var_sum[14]$_DFF_P_/CLK
+            -67.0 slack (VIOLATED)
+
+The logic takes 984 ps, but the capture register's clock comes 54 ps before
+the launch register's, both inside the adaptation unit: the tree's leaves
+there are not balanced against each other. A useful-skew or leaf-balancing
+fix for those leaves is the next step; it is not made.

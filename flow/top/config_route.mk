@@ -21,12 +21,10 @@ export ENABLE_RESISTANCE_AWARE = 1
 # the ECO stage below.
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# Timing ECO on the routed database, in the fill step (eco_hold.tcl). In top-a12
-# the routed top missed hold by 21.5 ps in func on extracted parasitics, after
-# the global-route repair had left +4.7 ps on estimated wires. The margin
-# covers the difference between the stage's extraction and sign-off's.
-# Run on top-a12's routed database, the stage added 89 cells and rerouted
-# every signal net (detailed route 37 min at 6 threads): hold -21.5 to +3.4 ps in func, +2.4 to +5.0 ps
-# in shift, setup -119.0 to -114.1 ps, one DRC violation as before.
-export PRE_FILLCELL_TCL = $(FLOW_TOP)/eco_hold.tcl
-export TOP_ECO_HOLD_MARGIN = 8
+# The timing ECO on the routed database (eco_hold.tcl) is not in the flow.
+# In top-a13 it took func from -67.0 / -28.7 ps to -11.0 / +4.4 ps on its
+# own extraction and its detailed route reported no violation, but the
+# database that it wrote is not routed cleanly: the rule check reads 33,579
+# markers (shorts, spacing, minimum area) in a 40 x 30 um box where the
+# route before the stage had one, and sign-off's routing check failed on it.
+# Its trial on top-a12's routed database wrote the same kind of database.
