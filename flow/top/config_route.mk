@@ -16,9 +16,9 @@ export ENABLE_RESISTANCE_AWARE = 1
 
 # With resistance-aware routing, the flow's repair after global route stopped
 # in its first incremental route (GRT-0183, heap underflow in 3D maze routing
-# on a net that repair had just split). That repair is skipped, and the setup
-# and hold that it would have mended are repaired on extracted parasitics in
-# the ECO stage below.
+# on a net that repair had just split). That repair is skipped, so the setup
+# and hold that it would have mended are left to a repair on the routed
+# database, which is not in the flow (see below).
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # The timing ECO on the routed database (eco_hold.tcl) is not in the flow.
