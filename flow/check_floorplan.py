@@ -77,7 +77,10 @@ LEVELS = {
         "srams": {"masters": "fakeram*", "orients": ("R0", "MY"), "pin_clearance_um": 5.0},
         "targets_file": os.path.join(FLOW_DIR, "top", "floorplan_targets.json"),
         "halo_um": None,
-        "synchronizers": ["*acknowledge_sync/*", "*request_sync/*", "*u_core_reset/*", "*_reset_*sync/*"],
+        # the core reset's third stage (core_rst_west_q and the others) is
+        # cleared asynchronously like the synchronizer, so it has no scan twin
+        "synchronizers": ["*acknowledge_sync/*", "*request_sync/*", "*u_core_reset/*", "*_reset_*sync/*",
+                          "core_rst_*_q*"],
     },
 }
 
