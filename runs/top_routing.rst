@@ -568,11 +568,31 @@ shift   +469.7 / -8.5 ps       +456.3 / +6.5 ps
 ======  =====================  =====================
 
 It resized or added 198 cells (426 nets split or changed), and its detailed
-route of every signal net took 30 minutes 42 seconds and again ended with no
-violation. Fill, the final report and the GDS merge followed.
+route of every signal net took 30 minutes 42 seconds and again reported no
+violation. But the database that the stage wrote is not routed cleanly.
+Sign-off's routing check on it (top-s3) found thousands of markers (11,103
+of minimum area on M2, 1,118 corner spacings on M3 and more), and OpenROAD's
+``check_drc`` over a 40 x 30 um box at (380, 95) um reads:
 
-The setup repair stopped at -11.9 ps on ``u_adaptation/f3_var_sum[14]``.
-Before it, the worst path was:
+==========================================  =======
+database                                    markers
+==========================================  =======
+top-a13 ``5_2_route.odb``, before the ECO   1
+top-a13 after the ECO stage                 33,579
+top-a12 after the ECO stage's trial         37,764
+==========================================  =======
+
+In the ECO's database, nets such as ``net11419`` hold a fifth of their
+former wire entries (13 against 75) and short to their neighbours on M3.
+Why the router's own count and the database disagree has not been found.
+top-s3 was stopped, the stage is out of the flow again, and fill and the
+final stage were rerun from the routed database without it. The recorded
+top-a13 is therefore routed with no repair after the clock tree, and its
+timing on the stage's extraction is the "before" column above: func
+-67.0 ps of setup and -28.7 ps of hold, shift -8.5 ps of hold.
+
+The setup repair in the ECO session stopped at -11.9 ps on
+``u_adaptation/f3_var_sum[14]``. Before it, the worst path was:
 
 .. code-block:: text
 
@@ -585,3 +605,72 @@ The logic takes 984 ps, but the capture register's clock comes 54 ps before
 the launch register's, both inside the adaptation unit: the tree's leaves
 there are not balanced against each other. A useful-skew or leaf-balancing
 fix for those leaves is the next step; it is not made.
+
+top-s4: the first whole sign-off run of the new top
+----------------------------------------------------
+
+top-s4 ran every check on top-a13's final database (-j 8, about an hour).
+It ends ``SIGNOFF FAIL``: 25 checks pass, among them routing, LVS, DRC (251
+of 1,254 windows), gatesim, equivalence, crossings, coverage (100% of lines
+and branches) and mutants (30 of 30, 19 of 20). Open, and on the pending
+list:
+
+==========  ==============================================================
+check       miss
+==========  ==============================================================
+slack       setup -67.0 ps at SS in func (16 of 5,130 endpoints, all
+            f2 to f3 sums in the adaptation unit); hold -25.0 ps at FF in
+            func and shift (46 endpoints in func, scan inputs in the
+            adaptation unit)
+clocks      clock slew 63.6 ps at TT on two output-buffer registers
+            (limit 60 ps)
+electrical  485 pins over the slew limit at SS, the worst 6.1 ns on the
+            relay strobes' reset gates (net ``_0599_``, one NAND2 driving
+            243 fF); two outputs over 92.16 fF in shift
+==========  ==============================================================
+
+Two checks failed on the run's records rather than on the design: ``ir``
+because the pending row from top-s2 was still listed while the drop now
+passes (1.99% against 2.5%, with the SRAM grids and the bump rows at the
+east end), and ``record`` because ``runs/signoff.csv`` still held top-s2's
+figures. The row is gone and the file now holds tile-s9's and top-s4's
+figures.
+
+The slew and hold misses come from skipping the flow's repair after global
+route: the nets that it would have buffered (``_0599_`` among them) and the
+hold paths that it would have padded go to detailed routing as they were
+after the clock tree. Each of the three ways tried in this pass to repair
+after global route failed for a reason of the tools (GRT-0183 in the
+resistance-aware incremental route, the ECO stage's misrouted database),
+and none of them was a design limit.
+
+The project's own checks on the same run:
+
+=====================================  ==========================================
+check                                  result
+=====================================  ==========================================
+scan shift, 20 chains                  pass (checks-r2, ``6_final.odb``)
+four-state, gates                      pass (checks-r2); RTL pass on top-a13's
+                                       clock tree run
+SLVT share                             21.42% tile, 14.33% top, 21.16% chip
+                                       (measure-r2)
+floorplan metrics                      pass: channels 9.936 and 9.720 um, no
+                                       top wire on M1 to M6 over a tile
+clock variation across the levels      fails to run: the SPEF of top-s4 names
+                                       ``clone_1_u_adaptation/u_broadcast_gate/
+                                       u_icg/u_cell`` with unescaped slashes,
+                                       and 28 lines do not match the netlist
+flat timing                            fails to run: besides the clone's name,
+                                       80 lines of the tiles' boundary SPEF
+                                       (``u_tile_0/g_engine\[0\].u_engine/
+                                       _4144_`` and others) find no net; the
+                                       levels alone read tile +2.4 / +6.7 ps
+                                       and top -67.0 / -25.0 ps
+hand-off views of the top              stop on the same name (FLW-1214, one
+                                       net without parasitics); the tile's
+                                       views were written from tile-s9
+=====================================  ==========================================
+
+The name comes from a clone that the flow's timing repair made of a cell
+inside a hierarchical name. Renaming such clones in the flow, or leaving
+clone moves out of the repair, would let these run; neither is done.
