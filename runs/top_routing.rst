@@ -481,7 +481,7 @@ section ECOs, describes two ways). The routed database
 sign-off run was made from it.
 
 top-a13: the core reset in three copies, resistance-aware global route
----------------------------------------------------------------------
+----------------------------------------------------------------------
 
 Timed on top-a12's routed database with its extraction (both corners, func),
 145 of the 161 failing endpoints started at the core reset's synchronizer.
