@@ -11,15 +11,17 @@
 # before repair, where routing the critical nets first alone changed nothing
 # (the same 506,573 um and -335.5 ps).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 \
-    -critical_nets_percentage 10 -verbose
-export ENABLE_RESISTANCE_AWARE = 1
+    -critical_nets_percentage 10 -resistance_aware -verbose
 
-# With resistance-aware routing, the flow's repair after global route stopped
-# in its first incremental route (GRT-0183, heap underflow in 3D maze routing
-# on a net that repair had just split). That repair is skipped, so the setup
-# and hold that it would have mended are left to a repair on the routed
-# database, which is not in the flow (see below).
-export SKIP_INCREMENTAL_REPAIR = 1
+# The flow's repair after global route runs, with its incremental reroutes
+# not resistance-aware (pre_global_route.tcl): with ENABLE_RESISTANCE_AWARE
+# set, the flow passes the flag to each incremental pass too, and repair
+# stopped there in top-a13 (GRT-0183). So the flag goes in GLOBAL_ROUTE_ARGS,
+# which only the full route reads.
+export ENABLE_RESISTANCE_AWARE = 0
+export SKIP_INCREMENTAL_REPAIR = 0
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_TOP)/pre_global_route.tcl
+export ROUTE_HOLD_SLACK_MARGIN = 15
 
 # The timing ECO on the routed database (eco_hold.tcl) is not in the flow.
 # In top-a13 it took func from -67.0 / -28.7 ps to -11.0 / +4.4 ps on its

@@ -61,6 +61,11 @@ puts "After legalization, shift:"
 report_worst_slack -max
 report_worst_slack -min
 
+# Copied cells and nets without a module path get names that the
+# parasitics' readers find (clone_names.tcl)
+source [file join [file dirname [info script]] clone_names.tcl]
+top_flatten_copied_names
+
 # Back to func for the rest of the flow
 top_constraint_mode func
 unset ::SIGNOFF_MODE
