@@ -107,8 +107,8 @@ include flow/handoff.mk
 # extracted parasitics, against the sign-off's timing of the same endpoints
 TILE_FINAL_RESULTS = build/flow/tile/results/asap7/mlse_tile/base
 ACS_TILE_RUN ?= tile-r2
-ACS_SIGNOFF_RUN ?= tile-s4
-ACS_SIGNOFF_DIR ?= build/signoff/mlse_tile-s4
+ACS_SIGNOFF_RUN ?= tile-s9
+ACS_SIGNOFF_DIR ?= build/signoff/mlse_tile-s9
 ACS_WORK = build/handoff/logs
 
 # The routed files are checked here rather than named as prerequisites, so

@@ -4,8 +4,8 @@
 # Sources
 HANDOFF_TILE_RESULTS ?= build/flow/tile/results/asap7/mlse_tile/base
 HANDOFF_TOP_RESULTS ?= build/flow/top/results/asap7/mlse_top/base
-HANDOFF_TILE_SIGNOFF ?= build/signoff/mlse_tile-s4
-HANDOFF_TOP_SIGNOFF ?= build/signoff/mlse_top-s2
+HANDOFF_TILE_SIGNOFF ?= build/signoff/mlse_tile
+HANDOFF_TOP_SIGNOFF ?= build/signoff/mlse_top
 
 FLOW_HOME ?= /opt/orfs/flow
 HANDOFF_DIR ?= build/handoff

@@ -42,10 +42,10 @@ MEASURE_RUN = mkdir -p $(MEASURE_WORK) && cd $(MEASURE_ROOT) && $(MEASURE_PYTHON
 MEASURE_CASE = cd $(MEASURE_ROOT) && $(MEASURE_PYTHON) -B $(MEASURE_DIR)/selftest.py
 MEASURE_COPY = openroad -exit -no_init -threads 1 $(MEASURE_DIR)/bad_copies.tcl
 
-.PHONY: measure flat-timing clock-tree vt-share floorplan-metrics measure-selftest flat-timing-selftest \
-    clock-tree-selftest vt-share-selftest floorplan-metrics-selftest
+.PHONY: measure flat-timing clock-tree vt-share floorplan-metrics sustained measure-selftest \
+    flat-timing-selftest clock-tree-selftest vt-share-selftest floorplan-metrics-selftest sustained-selftest
 
-measure: flat-timing clock-tree vt-share floorplan-metrics
+measure: flat-timing clock-tree vt-share floorplan-metrics sustained
 
 flat-timing:
 	$(MEASURE_RUN)/flat_timing.py --work $(MEASURE_WORK) $(MEASURE_DESIGN) \
@@ -65,8 +65,30 @@ floorplan-metrics:
 	    --tile-odb $(MEASURE_TILE_ODB) --top-odb $(MEASURE_TOP_ODB) \
 	    2>&1 | tee $(MEASURE_WORK)-floorplan-metrics.log; exit $${PIPESTATUS[0]}
 
+# The sustained run: the workload case's figures on the RTL and on both
+# netlists of each level, from the sign-off runs' bench and gate-level logs
+MEASURE_SUSTAINED_RUNS = mlse_tile=$(MEASURE_TILE_SIGNOFF) mlse_top=$(MEASURE_TOP_SIGNOFF)
+
+sustained:
+	mkdir -p $(MEASURE_WORK)
+	$(MEASURE_PYTHON) -B $(MEASURE_DIR)/sustained.py --run $(MEASURE_SUSTAINED_RUNS) \
+	    2>&1 | tee $(MEASURE_WORK)-sustained.log; exit $${PIPESTATUS[0]}
+
 # Self-tests: each bad input must give FAIL for the reason named
-measure-selftest: flat-timing-selftest clock-tree-selftest vt-share-selftest floorplan-metrics-selftest
+measure-selftest: flat-timing-selftest clock-tree-selftest vt-share-selftest floorplan-metrics-selftest \
+    sustained-selftest
+
+sustained-selftest:
+	rm -rf $(MEASURE_SELFTEST)/sustained && mkdir -p $(MEASURE_SELFTEST)/sustained
+	cd $(MEASURE_TOP_SIGNOFF) && cp --parents bench/run.test=workload.log gatesim/*/run.test=workload.*.log \
+	    $(MEASURE_SELFTEST)/sustained/
+	sed -i 's/^FIGURE latency_spread_cycles 0$$/FIGURE latency_spread_cycles 1/' \
+	    $(MEASURE_SELFTEST)/sustained/gatesim/final/run.test=workload.seed2.log
+	$(MEASURE_CASE) --case "a final-netlist run whose latency varies" --expect "latency varies by 1 cycles" -- \
+	    $(MEASURE_PYTHON) -B $(MEASURE_DIR)/sustained.py --run mlse_top=$(MEASURE_SELFTEST)/sustained
+	rm $(MEASURE_SELFTEST)/sustained/gatesim/synth/run.test=workload.*.log
+	$(MEASURE_CASE) --case "the synthesized netlist's runs missing" --expect "synth: no run.test=workload" -- \
+	    $(MEASURE_PYTHON) -B $(MEASURE_DIR)/sustained.py --run mlse_top=$(MEASURE_SELFTEST)/sustained
 
 # The timing self-tests reuse the sessions of the good run, so run the target itself first.
 flat-timing-selftest:

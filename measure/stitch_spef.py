@@ -128,6 +128,23 @@ def tile_token(token, tile, port_names, delimiter, divider, tile_divider=None):
     return f"{tile}{divider}{name}"
 
 
+# The joined file is written with '/' as its divider. sta keeps an escaped
+# divider ('\/') as part of a name only where '/' is the file's divider, and
+# reads any other escaped character as the plain character. With the
+# sign-off's '|', a tile name such as g_engine\[0\]\.u_engine\/_4144_ came
+# out as a path through g_engine[0].u_engine, and sta found no such pin
+# (Warning 1650, 80 lines in measure-r2). The top's own names keep their
+# unescaped '/', which sta read the same way under '|'.
+OUT_DIVIDER = "/"
+
+
+def to_out(token, divider):
+    """A token of the top's file with its divider written as OUT_DIVIDER."""
+    if divider == OUT_DIVIDER:
+        return token
+    return re.sub(r"(?<!\\)" + re.escape(divider), OUT_DIVIDER, token)
+
+
 def stitch(top, tile, tiles):
     ports = {net["port"]: net for net in tile.nets.values()}
     names = set(ports) | {tile.expand(line.split()[0]) for line in tile.ports}
@@ -135,9 +152,9 @@ def stitch(top, tile, tiles):
     out = []
     joined = 0
     for net in top.nets.values():
-        conn = [list(entry) for entry in net["conn"]]
-        cap = [list(entry) for entry in net["cap"]]
-        res = [list(entry) for entry in net["res"]]
+        conn = [[to_out(field, top.divider) for field in entry] for entry in net["conn"]]
+        cap = [[to_out(field, top.divider) for field in entry] for entry in net["cap"]]
+        res = [[to_out(field, top.divider) for field in entry] for entry in net["res"]]
         total = net["total"]
         for entry in net["conn"]:
             found = pin.match(entry[1])
@@ -162,7 +179,7 @@ def stitch(top, tile, tiles):
             for item in inner["conn"]:
                 if item[0] == "*P":
                     continue
-                conn.append([item[0], tile_token(alias(item[1]), name, names, top.delimiter, top.divider, tile.divider)] + item[2:])
+                conn.append([item[0], tile_token(alias(item[1]), name, names, top.delimiter, OUT_DIVIDER, tile.divider)] + item[2:])
             for item in inner["cap"]:
                 # sta finds no net inside a tile whose flat name holds a '/'
                 # (Warning 1650), so a coupling cap to a net that is not a
@@ -173,12 +190,12 @@ def stitch(top, tile, tiles):
                         or [alias(fields[0])]
                 else:
                     fields = [alias(field) for field in fields]
-                cap.append([item[0]] + [tile_token(field, name, names, top.delimiter, top.divider, tile.divider)
+                cap.append([item[0]] + [tile_token(field, name, names, top.delimiter, OUT_DIVIDER, tile.divider)
                                         for field in fields] + [item[-1]])
             for item in inner["res"]:
-                res.append([item[0]] + [tile_token(alias(field), name, names, top.delimiter, top.divider, tile.divider)
+                res.append([item[0]] + [tile_token(alias(field), name, names, top.delimiter, OUT_DIVIDER, tile.divider)
                                         for field in item[1:-1]] + [item[-1]])
-        out.append(f"*D_NET {net['name']} {total:.6g}")
+        out.append(f"*D_NET {to_out(net['name'], top.divider)} {total:.6g}")
         out.append("*CONN")
         out += [" ".join(entry) for entry in conn]
         out.append("*CAP")
@@ -218,7 +235,8 @@ def main():
                     net["total"] *= factor
     lines, joined = stitch(top, tile, args.tiles)
     with open(args.out + ".tmp", "w") as handle:
-        handle.write("\n".join(top.header) + "\n\n")
+        handle.write("\n".join(f"*DIVIDER {OUT_DIVIDER}" if line.startswith("*DIVIDER") else line
+                               for line in top.header) + "\n\n")
         if top.ports:
             handle.write("*PORTS\n" + "\n".join(top.ports) + "\n\n")
         handle.write("\n".join(lines) + "\n")
