@@ -13,13 +13,12 @@
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 \
     -critical_nets_percentage 10 -resistance_aware -verbose
 
-# The flow's repair after global route runs, with its incremental reroutes
-# not resistance-aware (pre_global_route.tcl): with ENABLE_RESISTANCE_AWARE
-# set, the flow passes the flag to each incremental pass too, and repair
-# stopped there in top-a13 (GRT-0183). So the flag goes in GLOBAL_ROUTE_ARGS,
-# which only the full route reads.
+# Repair runs on a trial route before the flow's own global route
+# (pre_global_route.tcl), since the flow's repair after the route stops in its
+# incremental pass after a resistance-aware route (GRT-0183). The flag goes in
+# GLOBAL_ROUTE_ARGS, which both full routes read.
 export ENABLE_RESISTANCE_AWARE = 0
-export SKIP_INCREMENTAL_REPAIR = 0
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_TOP)/pre_global_route.tcl
 export ROUTE_HOLD_SLACK_MARGIN = 15
 

@@ -1,63 +1,104 @@
-# Repair after global route (PRE_GLOBAL_ROUTE_TCL)
+# Repair on a trial global route (PRE_GLOBAL_ROUTE_TCL)
 #
-# The full global route is resistance-aware (-resistance_aware in
-# GLOBAL_ROUTE_ARGS, see config_route.mk). The repair that follows it times
-# on the router's own parasitics and reroutes each net that it changes
-# incrementally, and with the router still resistance-aware that incremental
-# pass stopped in top-a13 (GRT-0183, heap underflow in 3D maze routing on a
-# net that repair_design had just split). The router keeps the setting of
-# its last global_route call, so both repair steps below switch it off before
-# they start: their incremental reroutes are plain, while every net that
-# they leave alone keeps its resistance-aware route.
+# The flow's repair after global route times on the router's parasitics and
+# reroutes every net that it changes incrementally. After a resistance-aware
+# route that incremental pass stops (GRT-0183, heap underflow in 3D maze
+# routing): in top-a13 and in four trials on top-a14's clock tree database,
+# always on the same net, a buffer that repair_design placed at the die's
+# north edge on a net that the route had taken round a tile (net15737, from
+# (178.5, 112.1) to (215.7, 214.1) um). Switching resistance awareness off
+# for the repair, routing without the critical nets first, and taking the
+# tree's non-default rules off did not help; a route that is not
+# resistance-aware did not stop, but sent the east arm event round the tiles
+# again (-270.7 ps before repair in that trial, against -8.8 ps).
 #
-# The flow calls repair_design_helper and repair_timing_helper after the
-# full route; they are replaced here, the flow's own kept under a new name.
-# Timing repair runs against the sign-off modes themselves, as after the
-# tree (post_cts.tcl): setup and hold in func, then hold in shift.
+# So no incremental route is used. Before the flow's own global route, this
+# hook routes the design once with the same settings, writes the parasitics
+# of that route for each corner, and reads them over placement estimates.
+# Repair then times every net that it leaves alone on its routed parasitics,
+# and a net that it changes on a placement estimate. The new cells are
+# legalized, and the flow's global route routes the repaired design afresh.
+# SKIP_INCREMENTAL_REPAIR is set, so the flow repairs nothing after it.
+#
+# Repair runs against the sign-off modes themselves, as after the tree
+# (post_cts.tcl): slew and load, then setup and hold in func, then hold in
+# shift. The hold margin is above the tree's 10 ps: top-s4 missed hold at FF
+# by 25 ps on scan inputs that the tree's repair had met on placement
+# estimates.
 
 source [file join [file dirname [info script]] clone_names.tcl]
-
-if {[info procs top_flow_repair_design_helper] eq ""} {
-    rename repair_design_helper top_flow_repair_design_helper
-}
-proc repair_design_helper {} {
-    grt::set_resistance_aware 0
-    top_flow_repair_design_helper
-}
 
 proc top_route_constraint_mode {mode} {
     set ::SIGNOFF_MODE $mode
     source $::env(MLSE_SDC_FILE)
-    estimate_parasitics -global_routing
 }
 
-# A hold margin above the tree's 10 ps: top-s4 missed hold at FF by 25 ps on
-# scan inputs that the tree's repair had met on placement estimates.
-proc repair_timing_helper {args} {
-    grt::set_resistance_aware 0
-    set ::clock_tree_built 1
-    set margin $::env(ROUTE_HOLD_SLACK_MARGIN)
-    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-
-    top_route_constraint_mode func
-    puts "Before repair after global route, func:"
+proc top_route_report {label} {
+    puts "$label:"
     report_worst_slack -max
     report_worst_slack -min
-    repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $margin \
-        -repair_tns 100 -max_buffer_percent 10 -skip_gate_cloning -verbose
+    report_tns
+}
+
+proc top_route_trial_and_repair {} {
+    set ::clock_tree_built 1
+    top_route_constraint_mode func
+
+    # The trial route, with the flow's own pin access and route settings
+    set access {}
+    foreach {var flag} {dbProcessNode -db_process_node VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer \
+                        VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+        if {[info exists ::env($var)] && $::env($var) ne ""} {
+            lappend access $flag $::env($var)
+        }
+    }
+    pin_access {*}$access
+    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_trial.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+
+    # Its parasitics, one file for each corner, read over placement estimates
+    set base $::env(RESULTS_DIR)/5_1_grt_trial
+    foreach old [glob -nocomplain $base*.spef] {
+        file delete $old
+    }
+    estimate_parasitics -global_routing -spef_file $base.spef
+    top_route_report "Trial route, func, router's parasitics"
+    set files [lsort [glob -nocomplain $base*.spef]]
+    estimate_parasitics -placement
+    foreach corner [sta::scenes] {
+        set file ${base}_$corner.spef
+        if {$file ni $files} {
+            utl::error FLW 1160 "no trial-route SPEF for corner $corner among: $files"
+        }
+        read_spef -corner $corner $file
+        utl::info FLW 1161 "corner $corner: trial-route parasitics read from [file tail $file]"
+    }
+    top_route_report "Trial route, func, parasitics read back"
+
+    # Repair
+    set margin $::env(ROUTE_HOLD_SLACK_MARGIN)
+    set_dont_use $::env(DONT_USE_CELLS)
+    repair_design -cap_margin $::env(CAP_MARGIN) -verbose
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
+        -max_buffer_percent 10 -skip_gate_cloning -verbose
     repair_timing -hold -hold_margin $margin -max_buffer_percent 10 -verbose
+    top_route_report "After repair, func"
 
     top_route_constraint_mode shift
-    puts "Before hold repair after global route, shift:"
-    report_worst_slack -max
-    report_worst_slack -min
+    top_route_report "Before hold repair, shift"
     repair_timing -hold -hold_margin $margin -max_buffer_percent 10 -verbose
+    top_route_report "After repair, shift"
 
     top_route_constraint_mode func
     unset ::SIGNOFF_MODE
     set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+    detailed_placement
+    check_placement -verbose
+    global_connect
     top_flatten_copied_names
-    puts "After repair after global route, func:"
-    report_worst_slack -max
-    report_worst_slack -min
+    grt::clear_route_guides
+    utl::info FLW 1162 "repair on the trial route done; the flow's global route follows"
 }
+
+top_route_trial_and_repair
