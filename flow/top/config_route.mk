@@ -13,13 +13,12 @@
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 \
     -critical_nets_percentage 10 -resistance_aware -verbose
 
-# Repair runs on a trial route before the flow's own global route
-# (pre_global_route.tcl), since the flow's repair after the route stops in its
-# incremental pass after a resistance-aware route (GRT-0183). The flag goes in
-# GLOBAL_ROUTE_ARGS, which both full routes read.
+# Repair runs on a trial route at the end of the clock tree stage
+# (trial_route_repair.tcl), since the flow's repair after the route stops in
+# its incremental pass after a resistance-aware route (GRT-0183). The flag
+# goes in GLOBAL_ROUTE_ARGS, which the trial and the route stage both read.
 export ENABLE_RESISTANCE_AWARE = 0
 export SKIP_INCREMENTAL_REPAIR = 1
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_TOP)/pre_global_route.tcl
 export ROUTE_HOLD_SLACK_MARGIN = 15
 
 # The timing ECO on the routed database (eco_hold.tcl) is not in the flow.

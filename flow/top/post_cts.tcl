@@ -66,6 +66,10 @@ report_worst_slack -min
 source [file join [file dirname [info script]] clone_names.tcl]
 top_flatten_copied_names
 
+# Repair on a trial global route (trial_route_repair.tcl)
+source [file join [file dirname [info script]] trial_route_repair.tcl]
+top_route_trial_and_repair
+
 # Back to func for the rest of the flow
 top_constraint_mode func
 unset ::SIGNOFF_MODE

@@ -1,4 +1,5 @@
-# Repair on a trial global route (PRE_GLOBAL_ROUTE_TCL)
+# Repair on a trial global route, at the end of the clock tree stage
+# (sourced by post_cts.tcl)
 #
 # The flow's repair after global route times on the router's parasitics and
 # reroutes every net that it changes incrementally. After a resistance-aware
@@ -12,19 +13,22 @@
 # resistance-aware did not stop, but sent the east arm event round the tiles
 # again (-270.7 ps before repair in that trial, against -8.8 ps).
 #
-# So no incremental route is used. Before the flow's own global route, this
-# hook routes the design once with the same settings, writes the parasitics
-# of that route for each corner, and reads them over placement estimates.
-# Repair then times every net that it leaves alone on its routed parasitics,
-# and a net that it changes on a placement estimate. The new cells are
-# legalized, and the flow's global route routes the repaired design afresh.
-# SKIP_INCREMENTAL_REPAIR is set, so the flow repairs nothing after it.
+# So no incremental route is used. After the tree and its repair, the design
+# is routed once with the route stage's own settings (GLOBAL_ROUTE_ARGS), the
+# parasitics of that route are written for each corner and read over
+# placement estimates, and repair then times every net that it leaves alone
+# on its routed parasitics, and a net that it changes on a placement
+# estimate. The new cells are legalized and the trial's guides dropped; the
+# route stage, in a session of its own, routes the repaired design afresh,
+# with SKIP_INCREMENTAL_REPAIR set. In top-a14 the same steps ran inside the
+# route stage, before its own global route; that second route in the same
+# session needed far more iterations than the trial (over 50 against about
+# 20), and lost the critical nets' slacks (EST-0026 on every net).
 #
-# Repair runs against the sign-off modes themselves, as after the tree
-# (post_cts.tcl): slew and load, then setup and hold in func, then hold in
-# shift. The hold margin is above the tree's 10 ps: top-s4 missed hold at FF
-# by 25 ps on scan inputs that the tree's repair had met on placement
-# estimates.
+# Repair runs against the sign-off modes themselves, as after the tree:
+# slew and load, then setup and hold in func, then hold in shift. The hold
+# margin is above the tree's 10 ps: top-s4 missed hold at FF by 25 ps on
+# scan inputs that the tree's repair had met on placement estimates.
 
 source [file join [file dirname [info script]] clone_names.tcl]
 
@@ -53,6 +57,7 @@ proc top_route_trial_and_repair {} {
         }
     }
     pin_access {*}$access
+    # The route stage's settings come from config_route.mk, which config.mk includes
     global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_trial.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
     # Its parasitics, one file for each corner, read over placement estimates
@@ -98,7 +103,5 @@ proc top_route_trial_and_repair {} {
     global_connect
     top_flatten_copied_names
     grt::clear_route_guides
-    utl::info FLW 1162 "repair on the trial route done; the flow's global route follows"
+    utl::info FLW 1162 "repair on the trial route done; the route stage routes afresh"
 }
-
-top_route_trial_and_repair
