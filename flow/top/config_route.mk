@@ -19,6 +19,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_ste
 # goes in GLOBAL_ROUTE_ARGS, which the trial and the route stage both read.
 export ENABLE_RESISTANCE_AWARE = 0
 export SKIP_INCREMENTAL_REPAIR = 1
+# The flow erases GLOBAL_ROUTE_ARGS in the clock tree stage, so the trial
+# reads the same settings under a name of its own.
+export TOP_TRIAL_ROUTE_ARGS = $(GLOBAL_ROUTE_ARGS)
 export ROUTE_HOLD_SLACK_MARGIN = 15
 
 # The timing ECO on the routed database (eco_hold.tcl) is not in the flow.

@@ -57,8 +57,9 @@ proc top_route_trial_and_repair {} {
         }
     }
     pin_access {*}$access
-    # The route stage's settings come from config_route.mk, which config.mk includes
-    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_trial.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+    # The route stage's settings (config_route.mk), under a name that the
+    # flow does not erase in this stage
+    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_trial.rpt {*}$::env(TOP_TRIAL_ROUTE_ARGS)
 
     # Its parasitics, one file for each corner, read over placement estimates
     set base $::env(RESULTS_DIR)/5_1_grt_trial
