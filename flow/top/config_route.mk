@@ -23,6 +23,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # reads the same settings under a name of its own.
 export TOP_TRIAL_ROUTE_ARGS = $(GLOBAL_ROUTE_ARGS)
 export ROUTE_HOLD_SLACK_MARGIN = 15
+# The route stage's own capacity derate (pre_global_route.tcl)
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_TOP)/pre_global_route.tcl
 
 # The timing ECO on the routed database (eco_hold.tcl) is not in the flow.
 # In top-a13 it took func from -67.0 / -28.7 ps to -11.0 / +4.4 ps on its

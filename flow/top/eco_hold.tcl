@@ -1,20 +1,25 @@
 # Timing ECO on the routed top, before fill (PRE_FILLCELL_TCL)
 #
-# The tree's repair works on estimated wires, and the repair after global
-# route is skipped (config_route.mk). This stage times the routed top on its
-# extracted parasitics, at the fast corner for hold and the slow one for
-# setup, repairs setup in func, and then what misses hold in each sign-off
-# mode in turn (func, then shift) by hold buffers. Cells that
-# were there before are LOCKED while the new ones are legalized, and global
-# routing adds guides for the nets that a new cell splits. Detailed routing
-# then routes every signal net again on its guides: run on the routed
-# database in a session of its own, it does not take the old wires as the
-# nets' routes, and in top-a12, with only the 122 split nets' wires removed,
-# it routed all 18,247 nets over the old wires (879,129 violations at 70% of
-# its first pass). So every signal net's wires are removed first, while the
-# placement and the guides, on which the timing was read, stay. If no cell
-# is added, the routed database passes unchanged. The figures before and
-# after go to the log (TOP-ECO lines).
+# The routed top is timed on its extracted parasitics, at the fast corner for
+# hold and the slow one for setup. Setup is repaired in func, and then what
+# misses hold in each sign-off mode in turn (func, then shift), by hold
+# buffers. Cells that were there before are LOCKED while the new ones are
+# legalized. The design is then routed globally afresh with the route
+# stage's settings, every signal net's wires are removed, and detailed
+# routing routes them all again on the new guides.
+#
+# No incremental global route is used. In top-a12 and top-a13 the stage
+# wrapped its edits in global_route -start_incremental / -end_incremental on
+# the routed database, and although its detailed route reported no
+# violation, the database that it wrote failed the rule check (33,579
+# markers in a 40 x 30 um box where the route before had one). On the same
+# routed database of top-a13, removing every signal wire and running
+# detailed_route alone, with the guides that the database kept, routed clean
+# (0 violations, 1 marker in that box, as before). A fresh global route
+# gives the new nets their guides without the incremental pass.
+#
+# If no cell is added, the routed database passes unchanged. The figures
+# before and after go to the log (TOP-ECO lines).
 
 proc top_eco_mode {mode} {
     set ::SIGNOFF_MODE $mode
@@ -41,7 +46,7 @@ proc top_eco_extract {name} {
 
 set ::clock_tree_built 1
 set block [ord::get_db_block]
-set margin [expr {[info exists ::env(TOP_ECO_HOLD_MARGIN)] ? $::env(TOP_ECO_HOLD_MARGIN) : 8}]
+set margin [expr {[info exists ::env(TOP_ECO_HOLD_MARGIN)] ? $::env(TOP_ECO_HOLD_MARGIN) : 10}]
 
 top_eco_extract 5_2_route_eco_before
 top_eco_report before
@@ -51,9 +56,8 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-global_route -start_incremental
 top_eco_mode func
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_buffer_percent 2 -verbose
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_buffer_percent 2 -skip_gate_cloning -verbose
 
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 foreach mode {func shift} {
@@ -97,8 +101,6 @@ if {[llength $added]} {
     }
     utl::info FLW 1142 "TOP-ECO [dict size $touched] nets split or changed by the new cells"
 }
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
 if {[llength $added]} {
     set cleared 0
     foreach net [$block getNets] {
@@ -109,13 +111,23 @@ if {[llength $added]} {
             incr cleared
         }
     }
-    utl::info FLW 1144 "TOP-ECO wires of $cleared signal nets removed for detailed routing"
+    utl::info FLW 1144 "TOP-ECO wires of $cleared signal nets removed for routing"
+
+    set access {}
+    foreach {var flag} {dbProcessNode -db_process_node VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer \
+                        VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+        if {[info exists ::env($var)] && $::env($var) ne ""} {
+            lappend access $flag $::env($var)
+        }
+    }
+    pin_access {*}$access
+    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(TOP_TRIAL_ROUTE_ARGS)
 }
 
 if {[llength $added]} {
     set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
     set_thread_count $threads
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
     if {![design_is_routed]} {
         utl::error FLW 1143 "TOP-ECO: the design has unrouted nets after the ECO's detailed route"
     }
