@@ -23,6 +23,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # reads the same settings under a name of its own.
 export TOP_TRIAL_ROUTE_ARGS = $(GLOBAL_ROUTE_ARGS)
 export ROUTE_HOLD_SLACK_MARGIN = 15
+# Margins of the repair on the trial route for what its parasitics miss
+# (trial_route_repair.tcl): setup in ps, and hold uncertainty in ps added to
+# the ring clock's 400 ps in func
+export TOP_TRIAL_SETUP_MARGIN = 90
+export TOP_TRIAL_RING_HOLD_EXTRA = 40
 # The route stage's own capacity derate (pre_global_route.tcl)
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_TOP)/pre_global_route.tcl
 

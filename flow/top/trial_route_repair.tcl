@@ -83,11 +83,31 @@ proc top_route_trial_and_repair {} {
     # Repair
     set margin $::env(ROUTE_HOLD_SLACK_MARGIN)
     set_dont_use $::env(DONT_USE_CELLS)
+
+    # Slew and load in both modes: in func the test-mode gates hold the relay
+    # strobes' reset net constant, so only shift shows its 155 loads behind
+    # one NAND2 (top-s5: 393 pins over the slew limit, 238.6 fF on _1066_/Y)
     repair_design -cap_margin $::env(CAP_MARGIN) -verbose
+    top_route_constraint_mode shift
+    repair_design -cap_margin $::env(CAP_MARGIN) -verbose
+    top_route_constraint_mode func
+
+    # Setup with a margin for the router's estimate: on top-a14e's extraction
+    # the adaptation unit's f2 to f3 sums came out 82 ps slower than on the
+    # trial route's parasitics (+9.4 ps there, -73.1 ps at sign-off, top-s5),
+    # the cells' loads 15 to 20% above the estimate.
     unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
+    repair_timing -setup -setup_margin $::env(TOP_TRIAL_SETUP_MARGIN) -repair_tns 100 \
         -max_buffer_percent 10 -skip_gate_cloning -verbose
+
+    # Hold, with extra hold uncertainty on the ring clock for this repair
+    # only: the ring inputs' hold-buffer chains came out 30 ps faster at
+    # sign-off than on the trial route's parasitics (+18.4 ps there, -11.6 ps
+    # at FF in top-s5). The sign-off constraints are not changed.
+    set ring_hold [expr {400 + $::env(TOP_TRIAL_RING_HOLD_EXTRA)}]
+    set_clock_uncertainty -hold $ring_hold [get_clocks ring_clk]
     repair_timing -hold -hold_margin $margin -max_buffer_percent 10 -verbose
+    top_route_constraint_mode func
     top_route_report "After repair, func"
 
     top_route_constraint_mode shift
