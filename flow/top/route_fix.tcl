@@ -3,43 +3,47 @@
 # Detailed routing can end with a violation that its own iterations do not
 # clear: top-a15 ended with one M4 spacing violation between
 # relay_east_data[84] and u_tile_6's pin edge at (288.5, 129.0) um. This
-# stage checks the routed database; for each net named in a violation, its
-# wires are removed and detailed routing runs again on the guides kept in
-# the database, which routes only those nets. With no violation, the
-# database passes unchanged. The counts before and after go to the log
-# (TOP-FIX lines), and a violation left after it stops the flow.
+# stage reads the route stage's violation report (5_route_drc.rpt); the wires
+# of each net named in it are removed, and detailed routing runs again on the
+# guides kept in the database, which routes only those nets. With no
+# violation, the database passes unchanged. The counts before and after go
+# to the log (TOP-FIX lines), and a violation left after it stops the flow.
 
-proc top_fix_violations {label} {
-    set block [ord::get_db_block]
-    set report $::env(REPORTS_DIR)/5_fix_$label.rpt
-    drt::check_drc -output_file $report -marker_name top_fix_$label
-    set category [$block findMarkerCategory top_fix_$label]
-    set nets {}
+proc top_fix_read_report {path} {
+    if {![file exists $path]} {
+        utl::error FLW 1171 "TOP-FIX: no violation report $path"
+    }
     set count 0
-    if {$category ne "NULL"} {
-        foreach marker [$category getAllMarkers] {
+    set nets {}
+    set handle [open $path]
+    while {[gets $handle line] >= 0} {
+        if {[string match "violation type:*" $line]} {
             incr count
-            foreach source [$marker getSources] {
-                if {[$source getObjectType] eq "dbNet"} {
-                    dict set nets [$source getName] $source
+        } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            # split at blanks only: the names keep their escapes
+            foreach source [regexp -all -inline {\S+} $sources] {
+                if {[string match net:* $source]} {
+                    dict set nets [string range $source 4 end] 1
                 }
             }
         }
     }
-    utl::info FLW 1170 "TOP-FIX $label: $count violations, [dict size $nets] nets named"
-    return [list $count $nets]
+    close $handle
+    return [list $count [dict keys $nets]]
 }
 
 set block [ord::get_db_block]
-if {[$block getGCellGrid] eq "NULL"} {
-    utl::error FLW 1171 "TOP-FIX: the routed database has no gcell grid"
-}
-lassign [top_fix_violations before] count nets
+lassign [top_fix_read_report $::env(REPORTS_DIR)/5_route_drc.rpt] count names
+utl::info FLW 1170 "TOP-FIX before: $count violations, [llength $names] nets named"
 if {$count > 0} {
-    if {[dict size $nets] == 0} {
+    if {[llength $names] == 0} {
         utl::error FLW 1172 "TOP-FIX: $count violations name no net to reroute"
     }
-    dict for {name net} $nets {
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            utl::error FLW 1176 "TOP-FIX: no net $name in the database"
+        }
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
@@ -48,7 +52,8 @@ if {$count > 0} {
     }
     set_thread_count $::env(NUM_CORES)
     detailed_route -output_drc $::env(REPORTS_DIR)/5_fix_drc.rpt -droute_end_iter 64 -verbose 1
-    lassign [top_fix_violations after] count nets
+    lassign [top_fix_read_report $::env(REPORTS_DIR)/5_fix_drc.rpt] count names
+    utl::info FLW 1170 "TOP-FIX after: $count violations"
     if {$count > 0} {
         utl::error FLW 1174 "TOP-FIX: $count violations left after the reroute"
     }
