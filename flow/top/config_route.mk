@@ -31,6 +31,13 @@ export TOP_TRIAL_RING_HOLD_EXTRA = 40
 # The route stage's own capacity derate (pre_global_route.tcl)
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_TOP)/pre_global_route.tcl
 
+# The last routing violations: the nets named in the route stage's report
+# are rerouted before fill (route_fix.tcl). In top-a15 detailed routing left
+# one M4 spacing violation at u_tile_6's edge; rerouting its net at 4 threads
+# took 35 minutes and left none.
+export PRE_FILLCELL_TCL = $(FLOW_TOP)/route_fix.tcl
+export TOP_FIX_THREADS = 4
+
 # The timing ECO on the routed database (eco_hold.tcl) is not in the flow.
 # In top-a13 it took func from -67.0 / -28.7 ps to -11.0 / +4.4 ps on its
 # own extraction and its detailed route reported no violation, but the

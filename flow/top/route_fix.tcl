@@ -50,7 +50,8 @@ if {$count > 0} {
         }
         utl::info FLW 1173 "TOP-FIX rerouting $name"
     }
-    set_thread_count $::env(NUM_CORES)
+    # a thread count of its own, so that the reroute repeats exactly
+    set_thread_count $::env(TOP_FIX_THREADS)
     detailed_route -output_drc $::env(REPORTS_DIR)/5_fix_drc.rpt -droute_end_iter 64 -verbose 1
     lassign [top_fix_read_report $::env(REPORTS_DIR)/5_fix_drc.rpt] count names
     utl::info FLW 1170 "TOP-FIX after: $count violations"
