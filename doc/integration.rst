@@ -235,6 +235,6 @@ Open items
 ==========
 
 The figures here come from the runs named beside them. The top's last
-sign-off run, top-s6, ends SIGNOFF FAIL with setup, pin slew and one
-routing violation open, so its timing is not given here as a budget. The
+sign-off run, top-s7, ends SIGNOFF OPEN with setup and pin slew
+open, so its timing is not given here as a budget. The
 list of open items is kept in the README, section Status.
