@@ -81,6 +81,7 @@ TOP_CI_CHECK = /opt/eda/bin/python3 flow/check_floorplan.py --level top --config
     --odb 2_floorplan.odb
 
 ci-top:
+	$(PYTHON) flow/top/detour_plan.py --selftest
 	$(MAKE) -f flow/top.mk top-synth TILE_VIEW_RESULTS=$(TILE_CI_RESULTS) TILE_VIEW_STAGE=3_3_place_gp
 	$(SIGNOFF) run signoff/mlse_top.toml --early build/flow/top/results/asap7/mlse_top/base/1_2_yosys.v \
 	    -j 4 --out build/signoff/mlse_top.ci-early

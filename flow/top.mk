@@ -55,7 +55,7 @@ TOP_PLACE_INPUTS = $(TOP_COMMON_INPUTS) $(addprefix $(TOP_FLOW_DIR)/top/, \
     $(TOP_FLOW_DIR)/common/scan.tcl
 TOP_CTS_INPUTS = $(TOP_COMMON_INPUTS) $(addprefix $(TOP_FLOW_DIR)/top/, \
     config_cts.mk pre_cts.tcl post_cts.tcl clock_sinks.tcl clock_tree.tcl geometry.tcl clone_names.tcl \
-    trial_route_repair.tcl config_route.mk)
+    trial_route_repair.tcl config_route.mk pre_global_route.tcl detour_buffers.tcl detour_plan.py)
 TOP_ROUTE_INPUTS = $(TOP_COMMON_INPUTS) $(addprefix $(TOP_FLOW_DIR)/top/, config_route.mk \
     pre_global_route.tcl route_fix.tcl eco_hold.tcl)
 TOP_FINAL_INPUTS = $(TOP_COMMON_INPUTS) $(TILE_VIEW_GDS)

@@ -28,8 +28,19 @@ export ROUTE_HOLD_SLACK_MARGIN = 15
 # the ring clock's 400 ps in func
 export TOP_TRIAL_SETUP_MARGIN = 90
 export TOP_TRIAL_RING_HOLD_EXTRA = 40
-# The route stage's own capacity derate (pre_global_route.tcl)
+# Repeaters along the trial route's detours (detour_buffers.tcl): one every
+# TOP_DETOUR_STEP um of routed path on each net whose path to a load is
+# TOP_DETOUR_EXTRA um or more longer than the straight distance. On top-a15's
+# route and top-s7's extraction, 578 of them on 180 nets took setup from
+# -24.6 to +8.9 ps and the pins over the slew limit from 232 to 66, before
+# any repair.
+export TOP_DETOUR_CELL = BUFx4f_ASAP7_75t_L
+export TOP_DETOUR_STEP = 80
+export TOP_DETOUR_EXTRA = 50
+# The route stage's own capacity derate (pre_global_route.tcl), which the
+# trial applies too, on the signal layers
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_TOP)/pre_global_route.tcl
+export TOP_ROUTE_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 
 # The last routing violations: the nets named in the route stage's report
 # are rerouted before fill (route_fix.tcl). In top-a15 detailed routing left

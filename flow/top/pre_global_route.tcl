@@ -8,5 +8,10 @@
 # from the 20th extra iteration to the 43rd, nearly all of them single
 # tracks in the channel between x 290 and 400 um (congestion-40.rpt), and was
 # stopped. The route stage derates by 15% instead, which gives the channel's
-# gcells about three more tracks each; the trial keeps the platform's 25%.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.15
+# gcells about three more tracks each. The trial route at the end of the
+# clock tree stage sources this file too, so that it takes the same detours
+# as the route stage and the repeaters placed along them (detour_buffers.tcl)
+# lie where the route stage's wires go.
+# The layer range goes under a name of its own, which the flow does not erase
+# in the clock tree stage.
+set_global_routing_layer_adjustment $::env(TOP_ROUTE_LAYERS) 0.15

@@ -25,12 +25,21 @@
 # session needed far more iterations than the trial (over 50 against about
 # 20), and lost the critical nets' slacks (EST-0026 on every net).
 #
+# Before repair, a repeater is placed every TOP_DETOUR_STEP um along each net
+# that the trial route takes round a tile (detour_buffers.tcl): repair buffers
+# a net on its placement estimate and would leave such a detour with one
+# driver (top-s7: 232 pins over the slew limit, all on such nets or behind
+# them). The trial routes with the route stage's capacity derate, so that the
+# two routes take the same ways.
+#
 # Repair runs against the sign-off modes themselves, as after the tree:
 # slew and load, then setup and hold in func, then hold in shift. The hold
 # margin is above the tree's 10 ps: top-s4 missed hold at FF by 25 ps on
 # scan inputs that the tree's repair had met on placement estimates.
 
 source [file join [file dirname [info script]] clone_names.tcl]
+source [file join [file dirname [info script]] detour_buffers.tcl]
+set ::top_trial_dir [file dirname [file normalize [info script]]]
 
 proc top_route_constraint_mode {mode} {
     set ::SIGNOFF_MODE $mode
@@ -58,7 +67,10 @@ proc top_route_trial_and_repair {} {
     }
     pin_access {*}$access
     # The route stage's settings (config_route.mk), under a name that the
-    # flow does not erase in this stage
+    # flow does not erase in this stage, and its capacity derate
+    # (pre_global_route.tcl), so that the trial takes the same detours as
+    # the route stage
+    source [file join $::top_trial_dir pre_global_route.tcl]
     global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_trial.rpt {*}$::env(TOP_TRIAL_ROUTE_ARGS)
 
     # Its parasitics, one file for each corner, read over placement estimates
@@ -79,6 +91,11 @@ proc top_route_trial_and_repair {} {
         utl::info FLW 1161 "corner $corner: trial-route parasitics read from [file tail $file]"
     }
     top_route_report "Trial route, func, parasitics read back"
+
+    # Repeaters along the nets that the trial route takes round the tiles
+    # (detour_buffers.tcl), before repair sizes them and times every net
+    top_detour_buffers $::env(TOP_DETOUR_CELL)
+    top_route_report "After the detour repeaters, func"
 
     # Repair
     set margin $::env(ROUTE_HOLD_SLACK_MARGIN)
