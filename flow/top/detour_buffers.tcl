@@ -120,7 +120,13 @@ proc top_detour_buffers {cell {guides ""}} {
         if {$net eq ""} {
             utl::error FLW 1176 "detour repeaters: no net $net_name"
         }
-        insert_buffer -buffer_cell $master -net $net -load_pins $pins \
+        # -net only where there are several loads (the resizer ignores it,
+        # with a warning, for one)
+        set on_net {}
+        if {[llength $pins] > 1} {
+            set on_net [list -net $net]
+        }
+        insert_buffer -buffer_cell $master {*}$on_net -load_pins $pins \
             -location [list $x $y] -buffer_name $name -net_name ${name}_net
         # the new repeater drives the first load now
         set load_net [get_nets -of_objects [lindex $pins 0]]

@@ -103,34 +103,54 @@ proc top_route_trial_and_repair {} {
 
     # Slew and load in both modes: in func the test-mode gates hold the relay
     # strobes' reset net constant, so only shift shows its 155 loads behind
-    # one NAND2 (top-s5: 393 pins over the slew limit, 238.6 fF on _1066_/Y)
-    repair_design -cap_margin $::env(CAP_MARGIN) -verbose
+    # one NAND2 (top-s5: 393 pins over the slew limit, 238.6 fF on _1066_/Y).
+    # A third pass with the test inputs free reaches the nets that case
+    # analysis holds constant in both modes, which repair leaves alone and
+    # sign-off still holds to the slew limit (top-q7: _0602_, one INVx3 over
+    # 330 um, 0.528 ns; the test-mode leaf of the copied broadcast clock
+    # gate, 0.470 ns). The slew margin (percent) covers the extraction's
+    # loads, 15 to 20% above the trial route's: most of top-q7's 72 pins
+    # over the limit were 0 to 60 ps over.
+    set slew_margin $::env(TOP_TRIAL_SLEW_MARGIN)
+    repair_design -slew_margin $slew_margin -cap_margin $::env(CAP_MARGIN) -verbose
     top_route_constraint_mode shift
-    repair_design -cap_margin $::env(CAP_MARGIN) -verbose
+    repair_design -slew_margin $slew_margin -cap_margin $::env(CAP_MARGIN) -verbose
+    top_route_constraint_mode func
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design -slew_margin $slew_margin -cap_margin $::env(CAP_MARGIN) -verbose
     top_route_constraint_mode func
 
     # Setup with a margin for the router's estimate: on top-a14e's extraction
     # the adaptation unit's f2 to f3 sums came out 82 ps slower than on the
     # trial route's parasitics (+9.4 ps there, -73.1 ps at sign-off, top-s5),
     # the cells' loads 15 to 20% above the estimate.
+    set setup_margin $::env(TOP_TRIAL_SETUP_MARGIN)
     unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-    repair_timing -setup -setup_margin $::env(TOP_TRIAL_SETUP_MARGIN) -repair_tns 100 \
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
         -max_buffer_percent 10 -skip_gate_cloning -verbose
 
     # Hold, with extra hold uncertainty on the ring clock for this repair
     # only: the ring inputs' hold-buffer chains came out 30 ps faster at
     # sign-off than on the trial route's parasitics (+18.4 ps there, -11.6 ps
-    # at FF in top-s5). The sign-off constraints are not changed.
+    # at FF in top-s5). The sign-off constraints are not changed. Hold repair
+    # keeps the setup margin: in top-a16 it took the worst setup path from
+    # +82.7 to +27.3 ps, and the east arm relay's paths missed by 36.2 ps at
+    # sign-off (top-q7). Setup is repaired once more after it.
     set ring_hold [expr {400 + $::env(TOP_TRIAL_RING_HOLD_EXTRA)}]
     set_clock_uncertainty -hold $ring_hold [get_clocks ring_clk]
-    repair_timing -hold -hold_margin $margin -max_buffer_percent 10 -verbose
+    repair_timing -hold -setup_margin $setup_margin -hold_margin $margin -max_buffer_percent 10 -verbose
     top_route_constraint_mode func
-    top_route_report "After repair, func"
+    top_route_report "After hold repair, func"
 
     top_route_constraint_mode shift
     top_route_report "Before hold repair, shift"
-    repair_timing -hold -hold_margin $margin -max_buffer_percent 10 -verbose
+    repair_timing -hold -setup_margin $setup_margin -hold_margin $margin -max_buffer_percent 10 -verbose
     top_route_report "After repair, shift"
+
+    top_route_constraint_mode func
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+        -max_buffer_percent 10 -skip_gate_cloning -verbose
+    top_route_report "After repair, func"
 
     top_route_constraint_mode func
     unset ::SIGNOFF_MODE
