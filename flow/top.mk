@@ -58,7 +58,7 @@ TOP_CTS_INPUTS = $(TOP_COMMON_INPUTS) $(addprefix $(TOP_FLOW_DIR)/top/, \
     trial_route_repair.tcl config_route.mk pre_global_route.tcl detour_buffers.tcl detour_plan.py)
 TOP_ROUTE_INPUTS = $(TOP_COMMON_INPUTS) $(addprefix $(TOP_FLOW_DIR)/top/, config_route.mk \
     pre_global_route.tcl route_fix.tcl eco_hold.tcl)
-TOP_FINAL_INPUTS = $(TOP_COMMON_INPUTS) $(TILE_VIEW_GDS)
+TOP_FINAL_INPUTS = $(TOP_COMMON_INPUTS) $(TILE_VIEW_GDS) $(addprefix $(TOP_FLOW_DIR)/top/, config_final.mk eco_vt.tcl)
 TOP_PICTURE_INPUTS = $(TOP_FLOW_DIR)/common/picture.sh $(TOP_FLOW_DIR)/common/picture.py \
     $(TOP_FLOW_DIR)/common/write_def.tcl $(TOP_FLOW_DIR)/top/picture_units.json
 

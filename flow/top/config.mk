@@ -89,3 +89,4 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_TOP)/post_global_place.tcl
 # the flow from the clock tree only
 include $(FLOW_TOP)/config_cts.mk
 include $(FLOW_TOP)/config_route.mk
+include $(FLOW_TOP)/config_final.mk
