@@ -28,10 +28,8 @@ export ROUTE_HOLD_SLACK_MARGIN = 15
 # the ring clock's 400 ps in func
 export TOP_TRIAL_SETUP_MARGIN = 90
 export TOP_TRIAL_RING_HOLD_EXTRA = 40
-# and slew margin in percent of the limit, and the longest net (um) left
-# without a buffer
+# and slew margin in percent of the limit
 export TOP_TRIAL_SLEW_MARGIN = 20
-export TOP_TRIAL_MAX_WIRE = 150
 # Repeaters along the trial route's detours (detour_buffers.tcl): one every
 # TOP_DETOUR_STEP um of routed path on each net whose path to a load is
 # TOP_DETOUR_EXTRA um or more longer than the straight distance. On top-a15's

@@ -111,19 +111,13 @@ proc top_route_trial_and_repair {} {
     # gate, 0.470 ns). The slew margin (percent) covers the extraction's
     # loads, 15 to 20% above the trial route's: most of top-q7's 72 pins
     # over the limit were 0 to 60 ps over.
-    # A net longer than TOP_TRIAL_MAX_WIRE um is buffered whatever its
-    # estimate: in top-q8 the first column's report bus (one OR2x2 over
-    # 189 um to its relay register) read 33.3 fF on the trial route and
-    # 42.6 fF extracted, 0.379 ns of slew, after the 20% margin.
     set slew_margin $::env(TOP_TRIAL_SLEW_MARGIN)
-    set design_args [list -slew_margin $slew_margin -cap_margin $::env(CAP_MARGIN) \
-        -max_wire_length $::env(TOP_TRIAL_MAX_WIRE) -verbose]
-    repair_design {*}$design_args
+    repair_design -slew_margin $slew_margin -cap_margin $::env(CAP_MARGIN) -verbose
     top_route_constraint_mode shift
-    repair_design {*}$design_args
+    repair_design -slew_margin $slew_margin -cap_margin $::env(CAP_MARGIN) -verbose
     top_route_constraint_mode func
     unset_case_analysis [get_ports {scan_en test_mode}]
-    repair_design {*}$design_args
+    repair_design -slew_margin $slew_margin -cap_margin $::env(CAP_MARGIN) -verbose
     top_route_constraint_mode func
 
     # Setup with a margin for the router's estimate: on top-a14e's extraction
