@@ -151,8 +151,8 @@ M8 and M9 straps          1.6 um wide, 1.6 um apart, 10.8 um pitch,        top-r
 bumps                     16 um pads, 50 um pitch a rail, VSS half a       top-r4
                           pitch east of VDD, 22 columns of both rails in
                           turn by 5 rows, first VDD bump at (10.74, 9.62)
-power                     214.3 mW, workload at TT                         top-s6
-current a rail            about 306 mA at 0.7 V                            top-s6
+power                     214.4 mW, workload at TT                         release-1.0
+current a rail            about 306 mA at 0.7 V                            release-1.0
 static drop, each rail    3% in all, 2.5% in the top and 0.5% in the tile  design plan
 SRAM power assumed        3.0 mW per 256x64, 2.0 mW per 256x32, 0.5 mW     sign-off limits
                           for the 64x28
@@ -160,8 +160,8 @@ SRAM power assumed        3.0 mW per 256x64, 2.0 mW per 256x32, 0.5 mW     sign-
 
 The bump pattern is that of ``flow/top/bump_sources.tcl`` on the floorplan
 of top-r4, and the top's sign-off configuration feeds its drop analysis from
-the same points. The power and current are those of top-s6 (top-a15's
-database), an estimate since the SRAMs have typical views only. The SRAMs' Liberty already gives each about 2.7 mW at this clock,
+the same points. The power and current are those of release 1.0's top
+(run release-1.0), an estimate since the SRAMs have typical views only. The SRAMs' Liberty already gives each about 2.7 mW at this clock,
 so sign-off adds 0.3 mW to each 256x64 and takes the other two at their
 Liberty power (the top's sign-off limits).
 
@@ -228,13 +228,16 @@ For the same reason a flat run of both levels (flat-r1) timed the feed nets
 into the far tiles 270 ps worse than the top's run with the tile's view. With
 the relays and the views at 60 ps of input slew, the two came within 25 to
 53 ps of each other on the paths across the tile edge (measure-r3, on the
-sign-off runs tile-s9 and top-s5), still outside the 15 ps aimed at; those
-paths have 94 ps of slack or more in both.
+sign-off runs tile-s9 and top-s5), and within 57.8 ps in release 1.0
+(run release-1.0), still outside the 15 ps aimed at. The worst path runs
+from a tile's decision output to its column's relay register 190 um away,
+so a chip that times the block with these views should allow that much on
+the paths that cross the tile edge, or time it flat.
 
 Open items
 ==========
 
-The figures here come from the runs named beside them. The top's last
-sign-off run, top-s7, ends SIGNOFF OPEN with setup and pin slew
-open, so its timing is not given here as a budget. The
+The figures here come from the runs named beside them. In release 1.0 the
+top ends SIGNOFF OPEN with setup (-36.2 ps at SS on the east arm relay's
+paths) and pin slew open, so its timing is not given here as a budget. The
 list of open items is kept in the README, section Status.
