@@ -28,8 +28,11 @@ export ROUTE_HOLD_SLACK_MARGIN = 15
 # the ring clock's 400 ps in func
 export TOP_TRIAL_SETUP_MARGIN = 90
 export TOP_TRIAL_RING_HOLD_EXTRA = 40
-# and slew margin in percent of the limit
-export TOP_TRIAL_SLEW_MARGIN = 20
+# and slew margin in percent of the limit. On top-s10's extraction, 272 pins
+# were over the 256 ps that a 20% margin repairs to, the worst at 379 ps
+# (1.48 times it, u_join_0/report_sample[3]/D). With 35%, repair aims at
+# 208 ps, and that ratio would give 308 ps against the 320 ps limit.
+export TOP_TRIAL_SLEW_MARGIN = 35
 # Repeaters along the trial route's detours (detour_buffers.tcl): one every
 # TOP_DETOUR_STEP um of routed path on each net whose path to a load is
 # TOP_DETOUR_EXTRA um or more longer than the straight distance. On top-a15's

@@ -109,8 +109,8 @@ proc top_route_trial_and_repair {} {
     # sign-off still holds to the slew limit (top-q7: _0602_, one INVx3 over
     # 330 um, 0.528 ns; the test-mode leaf of the copied broadcast clock
     # gate, 0.470 ns). The slew margin (percent) covers the extraction's
-    # loads, 15 to 20% above the trial route's: most of top-q7's 72 pins
-    # over the limit were 0 to 60 ps over.
+    # loads, 8% above the trial route's on the median net of top-s10 and up
+    # to 55% above on its worst (config_route.mk gives the derivation).
     set slew_margin $::env(TOP_TRIAL_SLEW_MARGIN)
     repair_design -slew_margin $slew_margin -cap_margin $::env(CAP_MARGIN) -verbose
     top_route_constraint_mode shift
