@@ -14,14 +14,17 @@
 # with the sign-off SDC:
 #   1. setup, func at SS: every LVT logic cell on a path with setup slack
 #      under TOP_ECO_SETUP_MARGIN ps is swapped to SLVT, in rounds, until no
-#      such path is left or none of them has an LVT cell left;
+#      such path is left or none of them has an LVT cell left; then, in the
+#      same way, the LVT flip-flops that launch those paths (top-a19 kept
+#      -2.7 ps on 3 of the east arm relay's paths, whose logic was all SLVT
+#      and whose launching flip-flop, u_grid_east/arm_relay, was not);
 #   2. clock slew: the LVT driver of each clock net whose sink slew at SS
 #      exceeds TOP_ECO_CLOCK_SLEW_SS ps is swapped to SLVT (sign-off's limit
 #      is 60 ps at TT; top-q8's worst clock pin read 75.8 ps at SS and
 #      61.4 ps at TT);
 #   3. hold at FF, func and shift: a swapped cell on a path with hold slack
 #      under TOP_ECO_HOLD_MARGIN ps is swapped back.
-# Hold buffers (HB*), registers, latches and clock gates are never swapped.
+# Hold buffers (HB*), latches and clock gates are never swapped.
 # Every swap is printed (TOP-ECO lines) with its reason, and the counts at
 # the end.
 
@@ -32,12 +35,17 @@ proc top_eco_vt_mode {mode} {
     set_propagated_clock [all_clocks]
 }
 
-# the SLVT twin's name of an LVT logic cell, or "" where it must not swap
-proc top_eco_vt_twin {ref} {
+# the SLVT twin's name of an LVT logic cell (or flip-flop, if asked), or ""
+# where it must not swap
+proc top_eco_vt_twin {ref {registers 0}} {
     if {![regexp {^(.*)_ASAP7_75t_L$} $ref -> base]} {
         return ""
     }
-    if {[regexp {^(HB|DFF|SDF|DHL|DLL|ICG|ASYNC|TAP|FILL|DECAP)} $base]} {
+    if {[regexp {^(DFF|SDF)} $base]} {
+        if {!$registers} {
+            return ""
+        }
+    } elseif {[regexp {^(HB|DHL|DLL|ICG|ASYNC|TAP|FILL|DECAP)} $base]} {
         return ""
     }
     set twin ${base}_ASAP7_75t_SL
@@ -127,8 +135,9 @@ proc top_eco_vt {} {
     top_eco_vt_mode func
     puts "TOP-ECO before: setup [top_eco_vt_worst max $slow] ps at SS, hold [top_eco_vt_worst min $fast] ps at FF"
 
-    # 1. setup
-    for {set round 1} {$round <= 4} {incr round} {
+    # 1. setup, logic first and then the launching flip-flops
+    set registers 0
+    for {set round 1} {$round <= 6} {incr round} {
         set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
             -slack_max $setup_margin -scenes $slow]
         if {[llength $paths] == 0} {
@@ -136,7 +145,7 @@ proc top_eco_vt {} {
         }
         set count 0
         dict for {name inst} [top_eco_vt_path_cells $paths] {
-            set twin [top_eco_vt_twin [get_property $inst ref_name]]
+            set twin [top_eco_vt_twin [get_property $inst ref_name] $registers]
             if {$twin ne ""} {
                 dict set swapped $name [get_property $inst ref_name]
                 top_eco_vt_replace $inst $twin "setup round $round"
@@ -144,9 +153,13 @@ proc top_eco_vt {} {
             }
         }
         puts "TOP-ECO setup round $round: [llength $paths] paths under $setup_margin ps, worst\
-            [format %.1f [get_property [lindex $paths 0] slack]] ps, $count cells swapped"
+            [format %.1f [get_property [lindex $paths 0] slack]] ps, $count cells swapped\
+            ([expr {$registers ? "flip-flops too" : "logic"}])"
         if {$count == 0} {
-            break
+            if {$registers} {
+                break
+            }
+            set registers 1
         }
     }
 
