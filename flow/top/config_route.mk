@@ -53,8 +53,6 @@ export TOP_ROUTE_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 # took 35 minutes and left none.
 export PRE_FILLCELL_TCL = $(FLOW_TOP)/route_fix.tcl
 export TOP_FIX_THREADS = 4
-# and a second reroute takes the nets within this many um of a marker left
-export TOP_FIX_WINDOW = 2
 
 # The timing ECO on the routed database (eco_hold.tcl) is not in the flow.
 # In top-a13 it took func from -67.0 / -28.7 ps to -11.0 / +4.4 ps on its
