@@ -30,8 +30,14 @@ if {$wired == 0} {
 
 # Parasitics
 # The kit has one set of extraction rules for every corner.
+# extract_parasitics leaves its result in the database, so it goes through a
+# SPEF to reach the timer, or the view would have no wires.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef_file $out/mlse_top_$corner.spef
+write_spef $spef_file
+read_spef $spef_file
+file delete $spef_file
 
 # Input slews
 # The view is timed at the tile view's slews, 60 ps on data and 40 ps on the
@@ -50,7 +56,8 @@ set_input_transition $clock_slew [get_ports {clk ring_clk}]
 set constants {clk ring_clk scan_en test_mode}
 
 # The top's SDC without set_driving_cell, which write_timing_model would
-# count into every arc from an input
+# count into every arc from an input, and without set_load, since the chip
+# gives the outputs their load
 set sdc_in [open $::env(VIEW_SDC)]
 set sdc_text [read $sdc_in]
 close $sdc_in
@@ -60,6 +67,9 @@ set dropped 0
 foreach line [split $sdc_text \n] {
     if {[regexp {^\s*set_driving_cell} $line]} {
         incr dropped
+        continue
+    }
+    if {[regexp {^\s*set_load} $line]} {
         continue
     }
     puts $sdc_out $line
