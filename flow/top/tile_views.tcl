@@ -66,10 +66,11 @@ read_sdc $sdc_file
 # scan_en and test_mode are constant in every mode and keep the cells' limits.
 set data_slew 60
 set clock_slew 40
-# The early side takes the sharpest slews that the top can bring, which is
-# the pessimistic side for hold and for the early clock-to-output delay.
-set data_slew_min 5
-set clock_slew_min 15
+# The early side takes slews under the sharpest that the top brings (top-s11:
+# 3.9 ps on data and 9.1 ps on clk at FF), the pessimistic side for hold and
+# for the early clock-to-output delay.
+set data_slew_min 2
+set clock_slew_min 5
 set data_inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
 set_input_transition -max $data_slew $data_inputs
 set_input_transition -min $data_slew_min $data_inputs
@@ -214,11 +215,13 @@ foreach port [all_inputs] {
     sta::redirect_string_begin
     report_net -digits 4 $name
     set text [sta::redirect_string_end]
-    if {![regexp {Pin capacitance: ([0-9.]+)} $text -> low]
-        || ![regexp {Total capacitance: (?:[0-9.]+-)?([0-9.]+)} $text -> high]} {
-        utl::error FLW 981 "No pin and total capacitance reported for port $name"
+    if {[regexp {Total capacitance: ([0-9.]+)-([0-9.]+)} $text -> low high]} {
+        dict set pin_caps $name [list $low $high]
+    } elseif {[regexp {Total capacitance: ([0-9.]+)} $text -> low]} {
+        dict set pin_caps $name [list $low $low]
+    } else {
+        utl::error FLW 981 "No total capacitance reported for port $name"
     }
-    dict set pin_caps $name [list $low $high]
 }
 # Clock-to-output arcs from the early arrival
 # write_timing_model writes the late arrival only, which the top would also
