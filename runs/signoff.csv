@@ -14,19 +14,19 @@ mlse_tile,tile-s9,PASS,hold_slack_ns,0.006678
 mlse_tile,tile-s9,PASS,timed_endpoints,18490
 mlse_tile,tile-s9,PASS,exceptions,4
 mlse_tile,tile-s9,PASS,excepted_endpoints,0
-mlse_top,top-s10,FAIL,bench_decisions_per_cycle,14.0
-mlse_top,top-s10,FAIL,bench_latency_cycles,258.0
-mlse_top,top-s10,FAIL,bench_latency_spread_cycles,0.0
-mlse_top,top-s10,FAIL,synth_cells,7196
-mlse_top,top-s10,FAIL,die_area_um2,122888.4048
-mlse_top,top-s10,FAIL,core_area_um2,121208.7888
-mlse_top,top-s10,FAIL,cell_area_um2,2149.85016
-mlse_top,top-s10,FAIL,wire_length_um,445410.968
-mlse_top,top-s10,FAIL,power_mw,214.39994124187865
-mlse_top,top-s10,FAIL,period_ns,1.054
-mlse_top,top-s10,FAIL,setup_slack_ns,0.00682
-mlse_top,top-s10,FAIL,hold_slack_ns,0.008221
-mlse_top,top-s10,FAIL,timed_endpoints,10472
-mlse_top,top-s10,FAIL,exceptions,13
-mlse_top,top-s10,FAIL,excepted_endpoints,1960
-mlse_top,top-s10,FAIL,max_delays_ns,33.162
+mlse_top,top-s11,PASS,bench_decisions_per_cycle,14.0
+mlse_top,top-s11,PASS,bench_latency_cycles,258.0
+mlse_top,top-s11,PASS,bench_latency_spread_cycles,0.0
+mlse_top,top-s11,PASS,synth_cells,7196
+mlse_top,top-s11,PASS,die_area_um2,122888.4048
+mlse_top,top-s11,PASS,core_area_um2,121208.7888
+mlse_top,top-s11,PASS,cell_area_um2,2161.60164
+mlse_top,top-s11,PASS,wire_length_um,445496.71
+mlse_top,top-s11,PASS,power_mw,214.3934169508359
+mlse_top,top-s11,PASS,period_ns,1.054
+mlse_top,top-s11,PASS,setup_slack_ns,0.016448
+mlse_top,top-s11,PASS,hold_slack_ns,0.007665
+mlse_top,top-s11,PASS,timed_endpoints,10472
+mlse_top,top-s11,PASS,exceptions,13
+mlse_top,top-s11,PASS,excepted_endpoints,1960
+mlse_top,top-s11,PASS,max_delays_ns,33.162
