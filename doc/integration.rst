@@ -210,9 +210,12 @@ LEF                  abstract with every used layer blocked
 top Liberty          SS, TT and FF, each written alone. Timed at 60 ps on
                      data inputs and 40 ps on the clocks, in ``func``, with
                      that 60 ps as ``max_transition`` on each timed input.
-tile Liberty         the same slews and limit, with ``scan_en`` and
-                     ``test_mode`` left free, as the top's flow and sign-off
-                     used it
+tile Liberty         the same limit, with ``scan_en`` and ``test_mode``
+                     left free, as the top's flow and sign-off used it.
+                     Setup and hold constraints with the 5% derate, indexed
+                     by input slew (5 to 100 ps), early clock-to-output
+                     tables, and a late derate of 1.15 on the view in the
+                     top's SDC
 SRAM Liberty         the kit's typical view only, taken 10% faster and 10%
                      slower at every corner
 SPEF                 one extraction (the kit has one set of rules), written
@@ -222,17 +225,18 @@ netlists             ``.v`` without fill, taps and decaps, ``.pg.v`` with
                      every instance and its supply pins, for LVS
 ===================  ==========================================================
 
-A Liberty view holds one input slew, so an input driven slower than 60 ps
-is timed optimistically, and the ``max_transition`` is there to flag it.
-For the same reason a flat run of both levels (flat-r1) timed the feed nets
-into the far tiles 270 ps worse than the top's run with the tile's view. With
-the relays and the views at 60 ps of input slew, the two came within 25 to
-53 ps of each other on the paths across the tile edge (measure-r3, on the
-sign-off runs tile-s9 and top-s5), and within 57.8 ps in release 1.0
-(run release-1.0), still outside the 15 ps aimed at. The worst path runs
-from a tile's decision output to its column's relay register 190 um away,
-so a chip that times the block with these views should allow that much on
-the paths that cross the tile edge, or time it flat.
+The top's Liberty view holds one input slew, so an input driven slower
+than 60 ps is timed optimistically, and the ``max_transition`` is there to
+flag it. A flat run of both levels (flat-r1) once timed the feed nets into
+the far tiles 270 ps worse than the top's run with the tile's view, and
+release 1.0 still had the two 57.8 ps apart on the paths across the tile
+edge (run release-1.0). Most of that came from the tile's views, which had
+no wires and no derates in their constraints. With the corrected views
+(above), flat timing and the top alone agree within 8.8 ps on those paths
+(measure-r8, on tile-s9 and top-s11), inside the 15 ps aimed at. The top's
+own view is written by the same tool but without those corrections, so a
+chip that times the block with it should still allow some margin on the
+block's ports, or time it flat.
 
 Open items
 ==========
