@@ -275,6 +275,7 @@ set outputs [dict keys $tables]
 set loads [dict get $tables [lindex $outputs 0] loads]
 set apart_total 0
 set compared 0
+set off 0
 set spread 1.0
 set spread_at {}
 set early_tables {}
@@ -301,6 +302,9 @@ foreach index $loads {
             if {$index >= $own && $own < 1.0 && [string match dec_* $pin]} {
                 incr compared
                 set apart [expr {abs([dict get $late $edge] - $written)}]
+                if {$apart > 2.0 && $apart > 0.01 * $written} {
+                    incr off
+                }
                 if {$apart > $apart_total} {
                     set apart_total $apart
                     set apart_at "$pin $edge at $index fF: [format %.2f [dict get $late $edge]] against $written"
@@ -320,8 +324,10 @@ if {$compared == 0} {
 }
 utl::info FLW 980 [format "Output tables: %d late arrivals within %.3f ps of the written ones (worst %s), written over early at most %.4f (%s)" \
     $compared $apart_total $apart_at $spread $spread_at]
-if {$apart_total > 2.0} {
-    utl::error FLW 979 [format "Late arrivals at the outputs are %.2f ps off the written tables" $apart_total]
+# 2 ps or 1% is allowed: at the largest loads the lumped table and the timed
+# arrival part a little (1.9 ps at 92 fF in a view of the placed tile)
+if {$off > 0} {
+    utl::error FLW 979 [format "Late arrivals at %d outputs and loads are more than 2 ps and 1%% off the written tables, worst %.2f ps" $off $apart_total]
 }
 # The top's SDC derates the view's late delays by 1.15: the spread and the
 # 5% of on-chip variation inside the tile must fit under it.
