@@ -240,6 +240,9 @@ Open items
 ==========
 
 The figures here come from the runs named beside them. In release 1.0 the
-top ends SIGNOFF OPEN with setup (-36.2 ps at SS on the east arm relay's
-paths) and pin slew open, so its timing is not given here as a budget. The
-list of open items is kept in the README, section Status.
+top ended SIGNOFF OPEN with setup (-36.2 ps at SS on the east arm relay's
+paths) and pin slew open. In clean-r2, a clean build of a later commit,
+both levels are SIGNOFF PASS (top setup +16.4 ps at SS, hold +7.7 ps at FF)
+with the same power (214.4 mW), and the tile-edge agreement above is the
+one own check that fails. The list of open items is kept in the README,
+section Status.
