@@ -1,6 +1,6 @@
-===========================================
+============================================
 Clean build clean-r2: both levels signed off
-===========================================
+============================================
 
 Run clean-r2 is one ``make signoff`` from a clean clone of commit 154f6b6,
 with an empty build folder and an empty HOME, as release 1.0 was built:
