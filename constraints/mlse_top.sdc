@@ -81,6 +81,14 @@ if {[llength $sram_cells] > 0} {
   set_timing_derate -late -cell_delay 1.10 $sram_cells
 }
 
+# The tile's view carries its early clock-to-output delays, and the late
+# derate covers its late ones with the on-chip variation inside the tile
+# (the view writer stops when they need more than 1.15)
+set tile_cells [get_lib_cells -quiet */mlse_tile]
+if {[llength $tile_cells] > 0} {
+  set_timing_derate -late -cell_delay 1.15 $tile_cells
+}
+
 # Core interface
 set core_clock [at_mean_arrival clk]
 set_input_delay {*}$core_clock -max 420 $core_inputs

@@ -595,14 +595,22 @@ which gives these longest one-cycle wires:
 * a west column's decision relay halfway between the column's east edge and
   the merge register, about 180 um from each; an east column's outputs reach
   the merge register in about 235 um;
-* the arm, re-arm and drop relays, near the middle, about 250 um from each
-  end.
+* the re-arm and drop relays, near the middle, about 250 um from each end;
+* the arm relay at the east end, just past the last column, beside the east
+  copy and the output buffer that it drives.
 
-None of these is much more than half of the 546 um die. The flow holds none
-of these registers in place, because regions at the top stopped the placer
-before (top-p1: DPL-0036 and GPL-0305). A wire-length placer has no reason to
-put a relay in the middle, so the flow moves each group to its place after
-global placement (``flow/top/relays.tcl``) and reports where it put it.
+None of these but the arm is much more than half of the 546 um die. The
+arm is one bit, and its path from the west end's decision had 405 ps to
+spare at SS with the relay in the middle, where the path on from the relay
+through the east copy and the output buffer's record logic missed by
+69.7 ps (top-a20). At the east end the long wire falls on the side with the
+slack.
+
+The flow holds none of these registers in place, because regions at the top
+stopped the placer before (top-p1: DPL-0036 and GPL-0305). A wire-length
+placer has no reason to put a relay in the middle, so the flow moves each
+group to its place after global placement (``flow/top/relays.tcl``) and
+reports where it put it.
 
 Counted along the channel, the heaviest stretch is now over the fourth column:
 the second feed stage's data and the fourth column's strobes (128), both

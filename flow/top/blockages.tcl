@@ -70,6 +70,36 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 961 "Routing blockages over the tiles: $count"
 
+# Last track west of each tile
+# The tile columns are on the 0.432 um grid, so every west edge lies 27 nm
+# past an M3 track and 84 nm past an M5 track. A wire on either track clears
+# the abstract, but the lower enclosure of a via on it does not: 13 nm on M2
+# where 18 nm is needed, and 61 nm on M4 where a wide shape needs 72 nm. In a
+# crowded halo the detailed router leaves such a via as a spacing violation
+# (top-a18: relay_east_data[81] at u_tile_6), so both tracks are blocked for
+# a wire's width along the tile and 0.1 um past its corners. The east edges
+# have no such track. TOP_WEST_TRACK_BLOCKAGE = 0 leaves them open.
+set extension [ord::microns_to_dbu 0.1]
+set strips 0
+foreach inst [$block getInsts] {
+    if {!$::env(TOP_WEST_TRACK_BLOCKAGE)} break
+    if {[$inst getMaster] ne $tile_master} continue
+    set box [$inst getBBox]
+    set edge [$box xMin]
+    foreach layer_name {M3 M5} {
+        set layer [$tech findLayer $layer_name]
+        set half [expr {[$layer getWidth] / 2}]
+        set clearance [$layer getSpacing [expr {min([$box getDX], [$box getDY])}] 0]
+        lassign [[$block findTrackGrid $layer] getGridPatternX 0] origin - step
+        set track [expr {$origin + ($edge - $clearance - $half - $origin) / $step * $step}]
+        odb::dbObstruction_create $block $layer [expr {$track - $half}] \
+            [expr {[$box yMin] - $extension}] [expr {$track + $half}] \
+            [expr {[$box yMax] + $extension}]
+        incr strips
+    }
+}
+utl::info FLW 963 "Blockages on the last track west of the tiles: $strips"
+
 # Placement blockages in the channels between the tiles
 # Every tile has its pins near its north edge, so the feed bus, the table
 # broadcast and the tiles' outputs all meet in the middle channel and the

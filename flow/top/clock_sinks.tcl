@@ -86,6 +86,9 @@ proc top_attach_sram_clocks {} {
         }
     }
 
+    # One SRAM a leaf: a clock pin is 25 fF, and two on one BUFx12 leaf
+    # (top-a21n, 56 fF of pins) gave its flops 83 ps of clock slew at TT
+    set taken {}
     foreach entry $::top_sram_clocks {
         lassign $entry name root
         if {![dict exists $leaves $root]} {
@@ -99,12 +102,17 @@ proc top_attach_sram_clocks {} {
         set best_distance 0
         foreach leaf [dict get $leaves $root] {
             lassign $leaf net leaf_x leaf_y
+            if {[dict exists $taken [$net getName]]} continue
             set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
             if {$best eq "" || $distance < $best_distance} {
                 set best $net
                 set best_distance $distance
             }
         }
+        if {$best eq ""} {
+            utl::error FLW 985 "No free ungated leaf net of $root for $name"
+        }
+        dict set taken [$best getName] 1
         $iterm connect $best
         utl::info FLW 984 [format "%s/clk on %s, driver %.1f um away" $name [$best getName] \
             [ord::dbu_to_microns $best_distance]]

@@ -109,7 +109,7 @@ proc top_centroid {names} {
 # A leaf more than tolerance ps ahead of the flops' mean gets delay buffers
 # between its driver and its flops: one first, to learn what a buffer gives
 # on that leaf, then as many more as the rest of its lead asks for.
-proc top_balance_leaves {cell tolerance} {
+proc top_balance_leaves {cell tolerance macro_cell} {
     set leaves [top_leaf_groups]
     lassign [top_flop_mean $leaves] target count
     utl::info FLW 1102 [format "Flops on clk: %d, mean late latency %.1f ps before leaf balancing" $count $target]
@@ -134,9 +134,18 @@ proc top_balance_leaves {cell tolerance} {
                 set count [expr {$gain > 1.0 ? max(0, int(round(($lead - $tolerance / 2.0) / $gain))) : 0}]
             }
             set driven [get_nets -of_objects [get_pins [lindex $names 0]/CLK]]
+            # A leaf that also clocks an SRAM gets the tree's own buffer: a
+            # BUFx4 in front of a 25 fF clock pin gave 79 ps of clock slew
+            # at TT (top-a21n, clk_leaf_delay_1912144)
+            set leaf_cell $cell
+            foreach iterm [[[ord::get_db_block] findNet [get_full_name $driven]] getITerms] {
+                if {[[[$iterm getInst] getMaster] isBlock]} {
+                    set leaf_cell $macro_cell
+                }
+            }
             for {set i 0} {$i < $count} {incr i} {
                 set driven_name [get_full_name $driven]
-                insert_buffer -buffer_cell $cell -net $driven_name -location [top_centroid $names] \
+                insert_buffer -buffer_cell $leaf_cell -net $driven_name -location [top_centroid $names] \
                     -buffer_name clk_leaf_delay_$index -net_name clk_leaf_delay_net_$index
                 incr index
                 set driven [get_nets -of_objects [get_pins [lindex $names 0]/CLK]]
@@ -163,6 +172,45 @@ proc top_balance_leaves {cell tolerance} {
     lassign [top_flop_mean [top_leaf_groups]] mean count
     utl::info FLW 1104 [format "Flops on clk: mean late latency %.1f ps after leaf balancing, %d delay buffers" $mean $index]
     return $mean
+}
+
+# Flops on the tree's inner nets
+# The tree builder can hang a lone flop on a net that drives leaf buffers:
+# top-a21n's u_input_buffer/feed_data[0] sat on clknet_3_1_1_clk_regs, 135 um
+# from its driver, at 115 ps of clock slew at TT. Each such net's flops get
+# a leaf buffer of their own, beside them.
+proc top_leaf_stray_flops {cell} {
+    set block [ord::get_db_block]
+    set strays {}
+    foreach net [$block getNets] {
+        set flops {}
+        set inner 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            if {[string match clkbuf_* [$inst getName]]} {
+                set inner 1
+            } elseif {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]] \
+                && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend flops [$inst getName]
+            }
+        }
+        if {$inner && [llength $flops]} {
+            dict set strays [$net getName] $flops
+        }
+    }
+    set index 0
+    dict for {net names} $strays {
+        set pins {}
+        foreach name $names {
+            lappend pins [get_pins $name/CLK]
+        }
+        insert_buffer -buffer_cell $cell -load_pins $pins -location [top_centroid $names] \
+            -buffer_name clk_stray_leaf_$index -net_name clk_stray_leaf_net_$index
+        utl::info FLW 1115 "[llength $names] flops on inner clock net $net moved behind a leaf buffer of their own"
+        incr index
+    }
+    utl::info FLW 1116 "Leaf buffers for flops on inner clock nets: $index"
 }
 
 # Tile clock insertion delay at the slow corner, from the tile's view: the

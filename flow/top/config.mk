@@ -65,6 +65,10 @@ export FOOTPRINT_TCL = $(FLOW_TOP)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_TOP)/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_TOP)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_TOP)/blockages.tcl
+# One-track blockages on M3 and M5 along each tile's west edge, where a
+# via's enclosure on the last track misses the spacing to the tile's
+# obstruction (blockages.tcl)
+export TOP_WEST_TRACK_BLOCKAGE ?= 1
 export PDN_TCL = $(FLOW_TOP)/pdn.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08

@@ -22,7 +22,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # The flow erases GLOBAL_ROUTE_ARGS in the clock tree stage, so the trial
 # reads the same settings under a name of its own.
 export TOP_TRIAL_ROUTE_ARGS = $(GLOBAL_ROUTE_ARGS)
-export ROUTE_HOLD_SLACK_MARGIN = 15
+# Hold margin of the trial repair (ps). With 15, top-a21 and top-a21n read
+# -0.6 and +1.4 ps at FF after routing, on the core reset's east copy and a
+# ring register's scan input, which the trial had left at 15 or more.
+export ROUTE_HOLD_SLACK_MARGIN = 25
 # Margins of the repair on the trial route for what its parasitics miss
 # (trial_route_repair.tcl): setup in ps, and hold uncertainty in ps added to
 # the ring clock's 400 ps in func

@@ -1,5 +1,8 @@
-# SRAM clock pins onto the register tree
+source [file join [file dirname [info script]] clock_tree.tcl]
 source [file join [file dirname [info script]] clock_sinks.tcl]
+top_leaf_stray_flops BUFx12_ASAP7_75t_L
+
+# SRAM clock pins onto the register tree
 top_attach_sram_clocks
 
 # Repair runs against the sign-off modes themselves, func first. A mode is
@@ -18,8 +21,7 @@ top_constraint_mode func
 estimate_parasitics -placement
 
 # Early leaves up to the flops' mean, then the tiles' trunk
-source [file join [file dirname [info script]] clock_tree.tcl]
-top_balance_leaves BUFx4_ASAP7_75t_L 20.0
+top_balance_leaves BUFx4_ASAP7_75t_L 20.0 BUFx12_ASAP7_75t_L
 top_build_tile_trunk BUFx12_ASAP7_75t_L BUFx4_ASAP7_75t_L
 estimate_parasitics -placement
 

@@ -130,7 +130,7 @@ proc top_place_relays {{status PLACED}} {
     set feed_source [expr {$input_east + $input_width}]
     set east_logic [expr {$output_x - 10.0}]
 
-    set groups {feed {} feed_east {} broadcast {} broadcast_east {} events {} reset {} decision_0 {} decision_1 {}}
+    set groups {feed {} feed_east {} broadcast {} broadcast_east {} events {} arm {} reset {} decision_0 {} decision_1 {}}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
@@ -147,7 +147,9 @@ proc top_place_relays {{status PLACED}} {
             dict lappend groups decision_$column $inst
         } elseif {[regexp {^u_join_[23]/} $name]} {
             utl::error FLW 1122 "An east column's join has a register ($name), which synthesis should have removed"
-        } elseif {[regexp {^(u_grid_east/(arm_relay|rearm_west_n)|u_grid/drop_pulse)[\\\[$]} $name]} {
+        } elseif {[regexp {^u_grid_east/arm_relay[\\\[$]} $name]} {
+            dict lappend groups arm $inst
+        } elseif {[regexp {^(u_grid_east/rearm_west_n|u_grid/drop_pulse)[\\\[$]} $name]} {
             dict lappend groups events $inst
         } elseif {[regexp {^(u_core_reset/|tile_rst_n[\\\[$])} $name]} {
             dict lappend groups reset $inst
@@ -167,6 +169,14 @@ proc top_place_relays {{status PLACED}} {
     # gap between the third and the fourth column. A west column's decision
     # relay sits halfway between the column's east edge and the merge
     # register.
+    #
+    # The east arm relay is not at the middle: its own path from the west
+    # grid had 405 ps to spare at SS, and the path from it to the output
+    # buffer's record registers missed by 69.7 ps (top-a20), since the east
+    # end puts some fourteen gates behind its 228 um of wire in the same
+    # cycle. It sits just past the last column, beside the east grid's
+    # counter and the output buffer that it drives, so that the long wire
+    # is on the side with the slack.
     set west_gap [expr {([lindex $columns 1] + $tile_width + [lindex $columns 2]) / 2.0}]
     set east_gap [expr {([lindex $columns 2] + $tile_width + [lindex $columns 3]) / 2.0}]
     set targets [dict create \
@@ -175,6 +185,7 @@ proc top_place_relays {{status PLACED}} {
         broadcast [expr {($east_logic + [lindex $columns 0] + $tile_width / 2.0) / 2.0}] \
         broadcast_east $east_gap \
         events [expr {($feed_source + $east_logic) / 2.0}] \
+        arm [expr {([lindex $columns 3] + $tile_width + $east_logic) / 2.0}] \
         reset [expr {($feed_source + $east_logic) / 2.0 + 8.0}]]
     for {set column 0} {$column < 2} {incr column} {
         set tile_east [expr {[lindex $columns $column] + $tile_width}]
@@ -183,7 +194,7 @@ proc top_place_relays {{status PLACED}} {
 
     # Feed and decision stages sit just below the axis and broadcast stages
     # just above, so that blocks that overlap in x share the channel's height.
-    set offsets {feed -2.5 feed_east -2.5 broadcast 2.5 broadcast_east 2.5 decision_0 -2.5 decision_1 -2.5 events 0.0 reset 0.0}
+    set offsets {feed -2.5 feed_east -2.5 broadcast 2.5 broadcast_east 2.5 decision_0 -2.5 decision_1 -2.5 events 0.0 arm 0.0 reset 0.0}
     dict for {group insts} $groups {
         set x [dict get $targets $group]
         set y [expr {$axis + ([dict exists $offsets $group] ? [dict get $offsets $group] : 0.0)}]
