@@ -210,9 +210,12 @@ LEF                  abstract with every used layer blocked
 top Liberty          SS, TT and FF, each written alone. Timed at 60 ps on
                      data inputs and 40 ps on the clocks, in ``func``, with
                      that 60 ps as ``max_transition`` on each timed input.
-tile Liberty         the same slews and limit, with ``scan_en`` and
-                     ``test_mode`` left free, as the top's flow and sign-off
-                     used it. It has no wires (below)
+tile Liberty         the same limit, with ``scan_en`` and ``test_mode``
+                     left free, as the top's flow and sign-off used it.
+                     Setup and hold constraints with the 5% derate, indexed
+                     by input slew (5 to 100 ps), early clock-to-output
+                     tables, and a late derate of 1.15 on the view in the
+                     top's SDC
 SRAM Liberty         the kit's typical view only, taken 10% faster and 10%
                      slower at every corner
 SPEF                 one extraction (the kit has one set of rules), written
@@ -222,19 +225,19 @@ netlists             ``.v`` without fill, taps and decaps, ``.pg.v`` with
                      every instance and its supply pins, for LVS
 ===================  ==========================================================
 
-A Liberty view holds one input slew, so an input driven slower than 60 ps
-is timed optimistically, and the ``max_transition`` is there to flag it.
-A flat run of both levels (flat-r1) once timed the feed nets into the far
-tiles 270 ps worse than the top's run with the tile's view, and release 1.0
-still had the two 57.8 ps apart on the paths across the tile edge (run
-release-1.0), outside the 15 ps aimed at. Most of that comes from faults in
-the tile's views: they have no wires, their setup and hold constraints
-leave out the 5% derate, and their clock-to-output arcs are the late ones
-only. Views with all three corrected came within 8.8 ps of flat timing
-(measure-r8), but are not yet in the flow. The top's hand-off view had the
-first fault too, and now reads its extraction back. Until the tile's
-views are corrected, a chip that times the block with its views should
-allow about 55 ps on the paths that cross the tile edge, or time it flat.
+The top's Liberty view holds one input slew, so an input driven slower
+than 60 ps is timed optimistically, and the ``max_transition`` is there to
+flag it. A flat run of both levels (flat-r1) once timed the feed nets into
+the far tiles 270 ps worse than the top's run with the tile's view, and
+release 1.0 still had the two 57.8 ps apart on the paths across the tile
+edge (run release-1.0). Most of that came from the tile's views, which had
+no wires and no derates in their constraints. With the corrected views
+(above), and a top built on them, flat timing and the top alone agree
+within 8.3 ps on those paths (measure-r9, on top-a22), inside the 15 ps
+aimed at. The top's
+own view is written by the same tool but without those corrections, so a
+chip that times the block with it should still allow some margin on the
+block's ports, or time it flat.
 
 Open items
 ==========
