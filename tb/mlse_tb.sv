@@ -1231,6 +1231,65 @@ module mlse_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // drop flood
+
+  localparam int FloodFirstSlots = 8191;
+  localparam int FloodSlots = 8200;
+
+  longint flood_origin = -1;
+  longint flood_slot = 0;
+
+  // {sample_valid, sample_sop} of word j in slot k of the flood
+  function automatic logic [1:0] flood_word(longint slot, int word);
+    case (slot % 4)
+      0: return {1'b1, word == 0 || word == 9};  // second start
+      1: return {word != 7, word == 0};          // valid loss
+      2: return {1'b1, word == 5};               // off-grid start
+      default: return {word == 15, 1'b0};        // one word, no start
+    endcase
+  endfunction
+
+  // The first slot arms the grid, later calls continue on its phase from the next boundary.
+  task automatic flood_slots(input int count);
+    @(posedge clk);
+    #(InputHold);
+    if (flood_origin < 0) flood_origin = clk_cycle;
+    while ((clk_cycle - flood_origin) % 16 != 0) begin
+      @(posedge clk);
+      #(InputHold);
+    end
+    flood_slot = (clk_cycle - flood_origin) / 16;
+
+    repeat (count) begin
+      for (int word = 0; word < 16; word++) begin
+        {sample_valid, sample_sop} = flood_word(flood_slot, word);
+        @(posedge clk);
+        #(InputHold);
+      end
+      flood_slot++;
+    end
+    sample_valid = 1'b0;
+    sample_sop = 1'b0;
+
+    // the last slot counts from T(k)+19
+    idle_clk(20);
+  endtask
+
+  // Every slot of the flood has traffic and no good segment, so each one is dropped and
+  // counted, and the decision ports stay idle. The first read lands on 16'h1fff, the
+  // second past the carry into bit 13.
+  task automatic drop_flood();
+    flood_origin = -1;
+    sample_data = '0;
+    flood_slots(FloodFirstSlots);
+    ring.read_check(AddrDropCount, 32'(FloodFirstSlots), "DROP_COUNT after the first flood");
+    flood_slots(FloodSlots - FloodFirstSlots);
+    ring.read_check(AddrDropCount, 32'(FloodSlots), "DROP_COUNT after the second flood");
+    $display("INFO drop flood: %0d slots dropped, last one slot %0d of the grid", FloodSlots,
+             flood_slot - 1);
+  endtask
+
+  // ------------------------------------------------------------------
   // ring checks without traffic
 
   task automatic reset_both_and_load();
@@ -1821,6 +1880,7 @@ module mlse_tb;
   localparam int StepTestMode = 10;
   localparam int StepTestModeRing = 11;
   localparam int StepTestModeCore = 12;
+  localparam int StepFlood = 13;
 
   function automatic void plan(string run, ref step_t steps[$]);
     steps.delete();
@@ -1831,6 +1891,13 @@ module mlse_tb;
       "framing": begin
         steps.push_back('{StepCase, "framing", 0, SideNone});
         steps.push_back('{StepCase, "rearm", 0, SideRearm});
+        // The drop flood runs here because design.json is at the limit of twelve runs.
+        steps.push_back('{StepReset, "", 0, SideNone});
+        steps.push_back('{StepFlood, "", 0, SideNone});
+      end
+      "drop_flood": begin
+        steps.push_back('{StepReset, "", 0, SideNone});
+        steps.push_back('{StepFlood, "", 0, SideNone});
       end
       "settings": steps.push_back('{StepCase, "settings", 0, SideNone});
       "grid_edges": begin
@@ -1917,6 +1984,7 @@ module mlse_tb;
         StepTestMode: test_mode = 1'b1;
         StepTestModeRing: check_test_mode_ring();
         StepTestModeCore: check_test_mode_core_reset();
+        StepFlood: drop_flood();
         default: fail($sformatf("unknown run %s", steps[i].name));
       endcase
     end
