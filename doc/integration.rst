@@ -246,6 +246,9 @@ The figures here come from the runs named beside them. In release 1.0 the
 top ended SIGNOFF OPEN with setup (-36.2 ps at SS on the east arm relay's
 paths) and pin slew open. In clean-r2, a clean build of a later commit,
 both levels are SIGNOFF PASS (top setup +16.4 ps at SS, hold +7.7 ps at FF)
-with the same power (214.4 mW), and the tile-edge agreement above is the
-one own check that fails. The list of open items is kept in the README,
-section Status.
+with the same power (214.4 mW), and the tile-edge agreement above was the
+one own check that failed. The top rebuilt on the corrected views
+(top-a22, sign-off run top-s12) is SIGNOFF PASS with setup +18.6 ps and
+hold +10.5 ps and 214.2 mW, and its tile-edge agreement is 8.3 ps
+(measure-r9). The list of open items is kept in the README, section
+Status.
