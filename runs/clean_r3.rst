@@ -123,7 +123,6 @@ What failed or went unchecked
   stamp listed the tile's GDS as changed although its file was not written
   again after 22:03:19. The cause was not traced. The rerun's DEF and
   netlist equal the first part's and top-a22's byte for byte;
-* ``make handoff`` was not run in this clone.
 
 Release runs
 ============
@@ -132,3 +131,12 @@ On the working build, at the files of 39330c7, ``signoff run --release``
 gave ``SIGNOFF PASS`` for the tile (tile-rel1, 28 checks) and for the top
 (top-rel1, 30 checks, the record check passing against top-s12's figures
 and the levels check reading the tile's run).
+
+Hand-off views
+==============
+
+``make handoff`` ran once afterwards in the same clone (6 min 39 s, exit 0)
+and wrote the 24 views of both levels with their manifest. It took longer
+than in clean-r2 (1 min 12 s) because the tile's views are now written with
+the corrected writer, which extracts the routed tile in each corner's
+session.
