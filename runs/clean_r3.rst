@@ -137,6 +137,6 @@ Hand-off views
 
 ``make handoff`` ran once afterwards in the same clone (6 min 39 s, exit 0)
 and wrote the 24 views of both levels with their manifest. It took longer
-than in clean-r2 (1 min 12 s) because the tile's views are now written with
-the corrected writer, which extracts the routed tile in each corner's
-session.
+than in clean-r2 (1 min 12 s). The tile's views are now written by the
+corrected writer, which also reads its SPEF back and recomputes the check
+arcs and output tables; the split of the time was not measured.
