@@ -19,7 +19,9 @@ TILE_VIEW_STAGE ?= 3_place
 TILE_VIEW_RESULTS ?= $(TOP_PROJECT_ROOT)/build/flow/tile/results/asap7/mlse_tile/base
 TILE_VIEW_SDC ?= $(TOP_PROJECT_ROOT)/constraints/mlse_tile.sdc
 TILE_VIEW_ODB = $(TILE_VIEW_RESULTS)/$(TILE_VIEW_STAGE).odb
-TILE_VIEW_GDS = $(wildcard $(TILE_VIEW_RESULTS)/$(TILE_VIEW_STAGE).gds)
+# Only the routed tile has a GDS. The name is fixed rather than found, because
+# in a build from scratch the file is written after make has read this file.
+TILE_VIEW_GDS = $(if $(filter 6_final,$(TILE_VIEW_STAGE)),$(TILE_VIEW_RESULTS)/6_final.gds)
 
 include $(TOP_FLOW_DIR)/top/sources.mk
 
@@ -57,7 +59,7 @@ TOP_CTS_INPUTS = $(TOP_COMMON_INPUTS) $(addprefix $(TOP_FLOW_DIR)/top/, \
     config_cts.mk pre_cts.tcl post_cts.tcl clock_sinks.tcl clock_tree.tcl geometry.tcl clone_names.tcl \
     trial_route_repair.tcl config_route.mk pre_global_route.tcl detour_buffers.tcl detour_plan.py)
 TOP_ROUTE_INPUTS = $(TOP_COMMON_INPUTS) $(addprefix $(TOP_FLOW_DIR)/top/, config_route.mk \
-    pre_global_route.tcl route_fix.tcl eco_hold.tcl)
+    pre_global_route.tcl route_fix.tcl)
 TOP_FINAL_INPUTS = $(TOP_COMMON_INPUTS) $(TILE_VIEW_GDS) $(addprefix $(TOP_FLOW_DIR)/top/, config_final.mk eco_vt.tcl)
 TOP_PICTURE_INPUTS = $(TOP_FLOW_DIR)/common/picture.sh $(TOP_FLOW_DIR)/common/picture.py \
     $(TOP_FLOW_DIR)/common/write_def.tcl $(TOP_FLOW_DIR)/top/picture_units.json

@@ -57,10 +57,7 @@ export TOP_ROUTE_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export PRE_FILLCELL_TCL = $(FLOW_TOP)/route_fix.tcl
 export TOP_FIX_THREADS = 4
 
-# The timing ECO on the routed database (eco_hold.tcl) is not in the flow.
-# In top-a13 it took func from -67.0 / -28.7 ps to -11.0 / +4.4 ps on its
-# own extraction and its detailed route reported no violation, but the
-# database that it wrote is not routed cleanly: the rule check reads 33,579
-# markers (shorts, spacing, minimum area) in a 40 x 30 um box where the
-# route before the stage had one, and sign-off's routing check failed on it.
-# Its trial on top-a12's routed database wrote the same kind of database.
+# The flow's only ECO on the routed top is the threshold-voltage swap in the
+# final stage (eco_vt.tcl). A cell-adding hold and setup ECO was tried on
+# top-a12 and top-a13 and taken out, because the databases it wrote failed
+# the rule check (run record Top clock tree and routing).
