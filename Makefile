@@ -107,9 +107,12 @@ include flow/handoff.mk
 # worst add-compare-select loop of each engine, from the routed tile and its
 # extracted parasitics, against the sign-off's timing of the same endpoints
 TILE_FINAL_RESULTS = build/flow/tile/results/asap7/mlse_tile/base
-ACS_TILE_RUN ?= tile-r2
-ACS_SIGNOFF_RUN ?= tile-s9
-ACS_SIGNOFF_DIR ?= build/signoff/mlse_tile-s9
+# The report reads this build's routed tile and the tile sign-off run that
+# make signoff writes, and names both after ACS_RUN.
+ACS_RUN ?= this build
+ACS_TILE_RUN ?= $(ACS_RUN)
+ACS_SIGNOFF_RUN ?= $(ACS_RUN)
+ACS_SIGNOFF_DIR ?= build/signoff/mlse_tile
 ACS_WORK = build/handoff/logs
 
 # The routed files are checked here rather than named as prerequisites, so
@@ -121,7 +124,7 @@ tile-acs-report:
 	done
 	mkdir -p $(ACS_WORK)
 	TILE_ODB=$(TILE_FINAL_RESULTS)/6_final.odb TILE_SPEF=$(TILE_FINAL_RESULTS)/6_final.spef \
-	    TILE_RUN=$(ACS_TILE_RUN) SIGNOFF_RUN=$(ACS_SIGNOFF_RUN) \
+	    TILE_RUN="$(ACS_TILE_RUN)" SIGNOFF_RUN="$(ACS_SIGNOFF_RUN)" \
 	    SIGNOFF_STA=$(ACS_SIGNOFF_DIR)/timing/func/SS/sta.tsv \
 	    ACS_REPORT=runs/acs_report.rst ACS_WORK=$(ACS_WORK) \
 	    openroad -exit -no_init -threads 3 flow/tile/acs_report.tcl > $(ACS_WORK)/acs_report.log 2>&1 \

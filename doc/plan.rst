@@ -738,8 +738,8 @@ times the height. The tile synthesized at depth 12 has 5,616.8 um2 of cells
 (record Cell counts and the survivor depth), which gives a core of 103.68 x
 93.96 um on the row and site grid and a die of 105.84 x 96.12 um, about the
 area of the square 101.52 um die of tile-p3 to tile-s3. We make the tile
-wider than tall so that the top comes near 2.5:1. The reshaped tile has not
-been placed or routed yet. The tile routes on M1 to M6. Its pins keep to
+wider than tall so that the top comes near 2.5:1. Every tile run from
+tile-r2 on has this outline. The tile routes on M1 to M6. Its pins keep to
 their edges: ``feed_*`` on the west, ``dec_*`` on the east, and ``tbl_*``,
 ``clk``, ``rst_n`` and the scan and test pins on the north. The west and east
 pins are grouped towards the north end of their edges.

@@ -11,9 +11,9 @@ from measure_lib import ROOT, Verdict, heading, main_guard, odb_facts, physical_
 sys.path.insert(0, os.path.join(ROOT, "flow"))
 from check_floorplan import LEVELS  # noqa: E402
 
-# The plan's first outline figures, which followed from its cell estimates and are reported only
-PLAN_TILE_SIDE_UM = 74.0
-PLAN_TOP_UM = (440.0, 176.0)
+# Die sizes that the plan gives (section Floorplan), reported beside the databases' and not judged
+PLAN_TILE_DIE_UM = (105.84, 96.12)
+PLAN_TOP_DIE_UM = (560.52, 219.24)
 
 # The outline target of the top, width over height
 TOP_ASPECT = (2.4, 2.6)
@@ -59,6 +59,12 @@ def outline(label, facts, verdict):
     return die_w, die_h
 
 
+def plan_match(plan, width, height):
+    if abs(plan[0] - width) < 0.0005 and abs(plan[1] - height) < 0.0005:
+        return "the database's size"
+    return f"the database differs by {width - plan[0]:+.3f} x {height - plan[1]:+.3f} um"
+
+
 def gap(a, b):
     """Clear distance between two boxes along x and along y (negative where they overlap)."""
     return max(a[0], b[0]) - min(a[2], b[2]), max(a[1], b[1]) - min(a[3], b[3])
@@ -91,14 +97,16 @@ def main():
     heading("Tile")
     tile_w, tile_h = outline("tile", tile, verdict)
     centre, width = LEVELS["tile"]["utilization_pct"]
-    print(f"  the plan starts the tile at {centre:g}% and about {PLAN_TILE_SIDE_UM:g} um square; the start is "
-          f"judged at the floorplan by flow/check_floorplan.py, and the size is an estimate, not judged here")
+    print(f"  the plan gives the tile a die of {PLAN_TILE_DIE_UM[0]:g} x {PLAN_TILE_DIE_UM[1]:g} um at a start of "
+          f"{centre:g}% ({plan_match(PLAN_TILE_DIE_UM, tile_w, tile_h)}); the start is judged at the floorplan "
+          f"by flow/check_floorplan.py")
 
     heading("Top")
     die_w, die_h = outline("top", top, verdict)
     verdict.judge(args.aspect[0] <= die_w / die_h <= args.aspect[1],
                   f"aspect {die_w / die_h:.2f}:1, target {args.aspect[0]:g} to {args.aspect[1]:g}:1 (about 2.5:1); "
-                  f"the first estimate was {PLAN_TOP_UM[0]:g} x {PLAN_TOP_UM[1]:g} um")
+                  f"the plan gives {PLAN_TOP_DIE_UM[0]:g} x {PLAN_TOP_DIE_UM[1]:g} um "
+                  f"({plan_match(PLAN_TOP_DIE_UM, die_w, die_h)})")
 
     # Tiles in rows and columns
     tiles = [block for block in top["blocks"] if block["master"] == rule["master"]]
