@@ -37,10 +37,13 @@ module mlse_ring_agent (
   always @(posedge ring_clk) cycle++;
 
   // ring_out is sampled in the middle of the ring cycle
+  event packet_seen;
+
   always @(negedge ring_clk) begin
     if (ring_out_valid) begin
       seen_data.push_back(ring_out_data);
       seen_cycle.push_back(cycle);
+      -> packet_seen;
     end
   end
 
@@ -119,9 +122,10 @@ module mlse_ring_agent (
     end
   endtask
 
-  // Wait until ring_out has shown a packet or the deadline has passed.
+  // Wait until ring_out has shown a packet or the deadline has passed. Returning at the
+  // sample lets the next request go out in the ring cycle after the reply.
   task automatic wait_packet(input longint deadline, output bit got);
-    while (!pending() && cycle <= deadline) @(posedge ring_clk);
+    while (!pending() && cycle <= deadline) @(packet_seen or posedge ring_clk);
     got = pending();
   endtask
 

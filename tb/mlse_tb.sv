@@ -281,7 +281,7 @@ module mlse_tb;
     int          cycle;
     int          index;
     logic [27:0] entry;
-  } table_write_t;
+  } table_event_t;
 
   string case_name = "";
   string case_dir = "";
@@ -309,9 +309,15 @@ module mlse_tb;
   int chosen[2];
   int combination = -1;
 
-  table_write_t updates[$];
-  table_write_t ring_table_writes[$];
+  table_event_t updates[$];
+  table_event_t ring_table_writes[$];
+  table_event_t ring_table_reads[$];
   int ring_table_index = 0;
+
+  // table due after the last stream, and the entries that its script read after their last
+  // change
+  logic [31:0] table_due[64];
+  bit table_known[64];
 
   // work beside the stream
   localparam int SideNone = 0;
@@ -328,6 +334,7 @@ module mlse_tb;
   int second_first_row = 0;
 
   int stream_row = -1;
+  longint stream_cycle = 0;
   real stream_edge_ns = 0.0;
   bit playing = 1'b0;
   bit quiet_outputs = 1'b0;
@@ -384,6 +391,7 @@ module mlse_tb;
       sample_sop = row[112];
       sample_data = row[111:0];
       stream_row = index;
+      stream_cycle = clk_cycle;
       stream_edge_ns = edge_ns;
       @(negedge clk);
       while (seen.size() < index) seen.push_back(32'd0);
@@ -509,7 +517,7 @@ module mlse_tb;
     if (!found) note($sformatf("%s is missing; the table is checked against the ring only",
                                path));
     foreach (lines[i]) begin
-      table_write_t update;
+      table_event_t update;
       parse_fields(path, lines[i], widths, fields);
       update.cycle = int'(fields[0]);
       update.index = int'(fields[1]);
@@ -578,6 +586,7 @@ module mlse_tb;
     replies_ready = 1'b0;
     combination = -1;
     ring_table_writes.delete();
+    ring_table_reads.delete();
     ring_table_index = 0;
     if (combinations != ((change_lists > 0) ? candidates[0].size() : 1)
                         * ((change_lists > 1) ? candidates[1].size() : 1))
@@ -661,6 +670,7 @@ module mlse_tb;
     logic [1:0] kind;
     logic [31:0] data;
     int latency;
+    int sent_row;
     for (int i = 0; i < script.size(); i++) begin
       request_t request;
       request = script[i];
@@ -674,6 +684,7 @@ module mlse_tb;
         while (ring.cycle < ring_release_cycle + 1) ring.align();
       end
       for (int attempt = 0; attempt < 16; attempt++) begin
+        sent_row = stream_row;
         ring.transfer(4'd0, request.kind, request.addr, request.data, kind, data, latency);
         if (!(request.retry && kind == KindError)) break;
         $display("INFO %s request %0d: error reply at row %0d, sent again", case_name, i,
@@ -686,6 +697,8 @@ module mlse_tb;
         ring_table_index = int'(request.data[5:0]);
       if (kind == KindReply && request.kind == KindWrite && request.addr == AddrTableEntry)
         ring_table_writes.push_back('{stream_row, ring_table_index, request.data[27:0]});
+      if (kind == KindReply && request.kind == KindRead && request.addr == AddrTableEntry)
+        ring_table_reads.push_back('{sent_row, ring_table_index, data[27:0]});
       if (request.select > 0) select_slot(request.select - 1, data);
       compare_replies();
       side_after_request(side, i, request, kind, data);
@@ -707,7 +720,7 @@ module mlse_tb;
 
   // Table contents at a row: nominal, then ring writes and frame updates in order.
   function automatic logic [27:0] entry_at(int index, int row);
-    table_write_t events[$];
+    table_event_t events[$];
     logic [27:0] value;
     int reset_row;
     value = nominal_entry(index)[27:0];
@@ -722,18 +735,60 @@ module mlse_tb;
     return value;
   endfunction
 
-  task automatic expected_table(output logic [31:0] entries[64]);
-    for (int i = 0; i < 64; i++) entries[i] = {4'd0, entry_at(i, 1 << 30)};
+  // last row in which an entry can change: its last write, or the last core reset
+  function automatic int last_change_row(int index);
+    int last;
+    last = last_reset_row();
+    foreach (updates[i])
+      if (updates[i].index == index && updates[i].cycle > last) last = updates[i].cycle;
+    foreach (ring_table_writes[i])
+      if (ring_table_writes[i].index == index && ring_table_writes[i].cycle > last)
+        last = ring_table_writes[i].cycle;
+    return last;
+  endfunction
+
+  // A script read sent after the entry's last change has already seen its final value.
+  task automatic expected_table();
+    for (int i = 0; i < 64; i++) begin
+      table_due[i] = {4'd0, entry_at(i, 1 << 30)};
+      table_known[i] = 1'b0;
+    end
+    foreach (ring_table_reads[i]) begin
+      int index;
+      index = ring_table_reads[i].index;
+      if (ring_table_reads[i].cycle <= last_change_row(index)) continue;
+      table_known[index] = 1'b1;
+      if (ring_table_reads[i].entry != table_due[index][27:0])
+        fail($sformatf("%s: table entry %0d read in row %0d gave %07h, expected %07h", case_name,
+                       index, ring_table_reads[i].cycle, ring_table_reads[i].entry,
+                       table_due[index]));
+    end
   endtask
 
-  task automatic check_table(input logic [31:0] entries[64], input string name);
+  task automatic check_table(input string name, input bit written_only);
     logic [31:0] entry;
+    int count;
+    int known;
+    count = 0;
+    known = 0;
     for (int i = 0; i < 64; i++) begin
+      if (table_known[i]) begin
+        known++;
+        continue;
+      end
+      if (written_only && last_change_row(i) == last_reset_row()) continue;
       ring.table_read(i, entry);
-      if (entry != entries[i])
+      count++;
+      if (entry != table_due[i])
         fail($sformatf("%s: table entry %0d reads %07h, expected %07h", name, i, entry,
-                       entries[i]));
+                       table_due[i]));
     end
+    if (written_only)
+      $display("INFO %s: %0d written table entries read back, %0d read already by the script",
+               name, count, known);
+    else
+      $display("INFO %s: %0d table entries read back, %0d read already by the script", name,
+               count, known);
   endtask
 
   // Plays one stream: a generated case, or with own set the bench's stream in rows and
@@ -741,12 +796,12 @@ module mlse_tb;
   // case from a later row follows the bench's own resets, released in the cycle that stands
   // for the row before it.
   task automatic play(input string name, input int first_row, input int side, input bit own);
-    logic [31:0] entries[64];
     if (own) begin
       case_name = name;
       script.delete();
       updates.delete();
       ring_table_writes.delete();
+      ring_table_reads.delete();
       reply_kind_seen.delete();
       reply_data_seen.delete();
       replies_checked = 0;
@@ -780,11 +835,6 @@ module mlse_tb;
         join
         wait_row(rows_total + 8);
         if (!expect_ready) fail($sformatf("%s: no expectation set chosen", name));
-        // The sweep writes no entry, so its readback of 64 entries is left out to save time.
-        if (side != SideRearmSweep) begin
-          expected_table(entries);
-          check_table(entries, name);
-        end
         wait_row(expected.size() + 4);
         playing = 1'b0;
       end
@@ -792,6 +842,7 @@ module mlse_tb;
     compare_backlog();
     if (checked < expected.size())
       fail($sformatf("%s: only %0d of %0d rows compared", name, checked, expected.size()));
+    expected_table();
     ring.expect_quiet({name, " end"});
     $display("INFO %s: %0d rows and %0d ring requests compared, expectation set %0d", name,
              checked, script.size(), combination);
@@ -1233,6 +1284,17 @@ module mlse_tb;
   // ------------------------------------------------------------------
   // drop flood
 
+  // clk cycle of the first start in the last stream, which armed its grid
+  task automatic stream_grid_cycle(output longint cycle);
+    cycle = -1;
+    foreach (rows[row])
+      if (rows[row][114] && rows[row][113] && rows[row][112]) begin
+        cycle = stream_cycle - stream_row + row;
+        return;
+      end
+    fail($sformatf("%s has no start to arm the grid", case_name));
+  endtask
+
   localparam int FloodFirstSlots = 8191;
   localparam int FloodSlots = 8200;
 
@@ -1249,7 +1311,8 @@ module mlse_tb;
     endcase
   endfunction
 
-  // The first slot arms the grid, later calls continue on its phase from the next boundary.
+  // Without an origin the first slot arms the grid. Every call goes on in the grid's phase
+  // from the next boundary.
   task automatic flood_slots(input int count);
     @(posedge clk);
     #(InputHold);
@@ -1277,9 +1340,10 @@ module mlse_tb;
 
   // Every slot of the flood has traffic and no good segment, so each one is dropped and
   // counted, and the decision ports stay idle. The first read lands on 16'h1fff, the
-  // second past the carry into bit 13.
-  task automatic drop_flood();
-    flood_origin = -1;
+  // second past the carry into bit 13. The flood arms the grid itself, or with origin set
+  // goes on in the slots of a grid that a stream armed in that clk cycle.
+  task automatic drop_flood(input longint origin);
+    flood_origin = origin;
     sample_data = '0;
     flood_slots(FloodFirstSlots);
     ring.read_check(AddrDropCount, 32'(FloodFirstSlots), "DROP_COUNT after the first flood");
@@ -1635,6 +1699,12 @@ module mlse_tb;
     longint fell;
     longint at;
     logic [45:0] packet;
+
+    // Two entries are written first, because the random requests may write none and the
+    // table load after the resets must have something to restore.
+    ring.table_write(0, 32'h0155_0ABC);
+    ring.table_write(63, 32'h0155_0ABC);
+
     quiet_outputs = 1'b0;
     scramble_stop = 1'b0;
     fork
@@ -1881,27 +1951,35 @@ module mlse_tb;
   localparam int StepTestModeRing = 11;
   localparam int StepTestModeCore = 12;
   localparam int StepFlood = 13;
+  localparam int StepReadback = 14;
+  localparam int StepFloodReadback = 15;
+  localparam int StepReadbackWritten = 16;
 
   function automatic void plan(string run, ref step_t steps[$]);
     steps.delete();
     case (run)
       "workload": begin
         steps.push_back('{StepCase, "workload", 0, SideFigures});
+        steps.push_back('{StepReadback, "", 0, SideNone});
       end
+      // The table after case framing is read back in both_resets, which plays the same
+      // rows after scrambled table writes and both resets.
       "framing": begin
         steps.push_back('{StepCase, "framing", 0, SideNone});
         steps.push_back('{StepCase, "rearm", 0, SideRearm});
-        // The drop flood runs here because design.json is at the limit of twelve runs.
-        steps.push_back('{StepReset, "", 0, SideNone});
-        steps.push_back('{StepFlood, "", 0, SideNone});
+        steps.push_back('{StepReadback, "", 0, SideNone});
       end
       "drop_flood": begin
         steps.push_back('{StepReset, "", 0, SideNone});
         steps.push_back('{StepFlood, "", 0, SideNone});
       end
-      "settings": steps.push_back('{StepCase, "settings", 0, SideNone});
+      "settings": begin
+        steps.push_back('{StepCase, "settings", 0, SideNone});
+        steps.push_back('{StepReadback, "", 0, SideNone});
+      end
       "grid_edges": begin
         steps.push_back('{StepCase, "grid_edges", 0, SideNone});
+        steps.push_back('{StepReadback, "", 0, SideNone});
         steps.push_back('{StepReset, "", 0, SideNone});
         steps.push_back('{StepOwn, "re-arm sweep", 0, SideRearmSweep});
       end
@@ -1910,19 +1988,24 @@ module mlse_tb;
         steps.push_back('{StepReset, "", 0, SideNone});
         steps.push_back('{StepOwn, "re-arm sweep", 0, SideRearmSweep});
       end
+      // The core reset stream writes no entry, and case reset checks the table load.
       "core_reset": begin
         steps.push_back('{StepReset, "", 0, SideNone});
         steps.push_back('{StepOwn, "core reset stream", 0, SideCoreReset});
         steps.push_back('{StepCase, "reset", 0, SideNone});
+        steps.push_back('{StepReadback, "", 0, SideNone});
       end
+      // The drop flood goes on in the grid of the stream, with the ring free for the readback.
       "ring_reset": begin
         steps.push_back('{StepReset, "", 0, SideNone});
         steps.push_back('{StepOwn, "ring reset stream", 0, SideRingReset});
+        steps.push_back('{StepFloodReadback, "", 0, SideNone});
       end
       "both_resets": begin
         steps.push_back('{StepReset, "", 0, SideNone});
         steps.push_back('{StepScramble, "", 0, SideNone});
         steps.push_back('{StepCase, "framing", FirstCoreRow - 1, SideNone});
+        steps.push_back('{StepReadback, "", 0, SideNone});
       end
       "ring": begin
         steps.push_back('{StepReset, "", 0, SideNone});
@@ -1933,6 +2016,7 @@ module mlse_tb;
         steps.push_back('{StepRequestAtReset, "", 0, SideNone});
         steps.push_back('{StepAfterCoreReset, "", 0, SideNone});
         steps.push_back('{StepCase, "table", 0, SideTable});
+        steps.push_back('{StepReadback, "", 0, SideNone});
       end
       "test_mode": begin
         steps.push_back('{StepTestMode, "", 0, SideNone});
@@ -1944,16 +2028,24 @@ module mlse_tb;
         steps.push_back('{StepReset, "", 0, SideNone});
         steps.push_back('{StepTestModeCore, "", 0, SideNone});
       end
-      "extremes": steps.push_back('{StepCase, "extremes", 0, SideNone});
+      "extremes": begin
+        steps.push_back('{StepCase, "extremes", 0, SideNone});
+        steps.push_back('{StepReadback, "", 0, SideNone});
+      end
+      // Only the written entries are read after start_state, because case ties writes more
+      // in the same way and has the whole table read back.
       "start_state": begin
         steps.push_back('{StepCase, "start_state", 0, SideNone});
+        steps.push_back('{StepReadbackWritten, "", 0, SideNone});
         steps.push_back('{StepCase, "ties", 0, SideNone});
+        steps.push_back('{StepReadback, "", 0, SideNone});
       end
       default: steps.push_back('{-1, run, 0, SideNone});
     endcase
   endfunction
 
   step_t steps[$];
+  longint grid_cycle;
 
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "workload";
@@ -1984,7 +2076,16 @@ module mlse_tb;
         StepTestMode: test_mode = 1'b1;
         StepTestModeRing: check_test_mode_ring();
         StepTestModeCore: check_test_mode_core_reset();
-        StepFlood: drop_flood();
+        StepFlood: drop_flood(-1);
+        StepReadback: check_table(case_name, 1'b0);
+        StepReadbackWritten: check_table(case_name, 1'b1);
+        StepFloodReadback: begin
+          stream_grid_cycle(grid_cycle);
+          fork
+            drop_flood(grid_cycle);
+            check_table(case_name, 1'b0);
+          join
+        end
         default: fail($sformatf("unknown run %s", steps[i].name));
       endcase
     end
