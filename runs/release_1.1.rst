@@ -53,7 +53,8 @@ from earlier runs (about 40 GB, 3.5 GB for each old top run), not by the
 release run, whose build came to 11 GB. Those folders were removed, which
 left 68 GB free, and the run was repeated from a new clone as rel-1.1, which
 records the free space at its start and end. Up to the failure, rel-1.1a's
-sign-off figures equal rel-1.1's.
+sign-off verdicts and figures equal rel-1.1's, apart from the simulators'
+times.
 
 Time
 ====
