@@ -14,6 +14,7 @@ module mlse_engine
   input  logic                        load,
   input  logic                        keep,
   input  logic                        mark,
+  input  logic                        test_mode,
   input  logic [WORD_BITS-1:0]        feed_data,
   output logic [1:0]                  tbl_sel,
   input  logic [15:0][ENTRY_BITS-1:0] entries,
@@ -89,15 +90,40 @@ module mlse_engine
   logic [5:0]                        rep_index_q;
   logic [SAMPLE_BITS-1:0]            rep_sample_q;
 
+  // Registers that load once in 16 or 64 cycles sit behind clock gates of
+  // their own, opened by their load condition or the reset, and by test_mode.
+  logic cur_word_clk;
+  logic next_word_clk;
+  logic word_clk;
+  logic hold_clk;
+  logic rep_clk;
+
+  mlse_clock_gate u_cur_word_gate (
+    .clk         (clk),
+    .enable      (start || (sym_q[3:0] == 4'hf) || rst),
+    .test_enable (test_mode),
+    .gated_clk   (cur_word_clk)
+  );
+
+  mlse_clock_gate u_next_word_gate (
+    .clk         (clk),
+    .enable      (load || rst),
+    .test_enable (test_mode),
+    .gated_clk   (next_word_clk)
+  );
+
   // word registers: word 0 straight into the current word, the others
   // through the next word, which moves up after sample 15 of a word
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge cur_word_clk) begin
     if (start) begin
       cur_word_q <= feed_data;
     end else if (sym_q[3:0] == 4'hf) begin
       cur_word_q <= next_word_q;
     end
+  end
+
+  always_ff @(posedge next_word_clk) begin
     if (load) begin
       next_word_q <= feed_data;
     end
@@ -243,7 +269,14 @@ module mlse_engine
     asm_q <= {dec_out_q, asm_q[29:2]};
   end
 
-  always_ff @(posedge clk) begin
+  mlse_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_last || rst),
+    .test_enable (test_mode),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     if (word_last) begin
       word_q <= {dec_out_q, asm_q};
     end
@@ -293,7 +326,14 @@ module mlse_engine
 
   // reports: {decision(m-1), decision(m), s(m-2)} and y(m)
 
-  always_ff @(posedge clk) begin
+  mlse_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (mark || rst),
+    .test_enable (test_mode),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
     if (mark) begin
       hold_y_q <= sample;
       hold_s_q <= slice_use_q;
@@ -316,7 +356,14 @@ module mlse_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  mlse_clock_gate u_rep_gate (
+    .clk         (clk),
+    .enable      (mark_line_q[MARK_DELAY-1] || rst),
+    .test_enable (test_mode),
+    .gated_clk   (rep_clk)
+  );
+
+  always_ff @(posedge rep_clk) begin
     if (mark_line_q[MARK_DELAY-1]) begin
       rep_index_q <= {asm_q[29:28], dec_out_q, hold_s_q};
       rep_sample_q <= hold_y_q;

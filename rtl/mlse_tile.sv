@@ -128,6 +128,7 @@ module mlse_tile
       .load          (feed_load_q[e]),
       .keep          (feed_keep_q[e]),
       .mark          (feed_mark_q[e]),
+      .test_mode     (test_mode),
       .feed_data     (feed_data_q),
       .tbl_sel       (tbl_sel[e]),
       .entries       (entries[e]),

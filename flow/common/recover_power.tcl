@@ -1,0 +1,70 @@
+# Power recovery after the last setup repair (POST_GLOBAL_ROUTE_TCL)
+#
+# repair_timing -recover_power downsizes cells, and swaps SLVT cells back to
+# LVT, on paths with positive setup slack. It takes no setup margin, and the
+# routed slack differs from the global-route estimate, so the clock's setup
+# uncertainty is raised by MLSE_RECOVER_MARGIN (ps) while it runs: a path is
+# slowed only as long as it keeps that much slack. The SDC's own uncertainty
+# is read from MLSE_SDC_FILE. Hold is repaired again afterwards with the
+# flow's margin, since smaller cells can also make paths faster at FF.
+
+set sdc_in [open $::env(MLSE_SDC_FILE)]
+set sdc_text [read $sdc_in]
+close $sdc_in
+if {![regexp {set_clock_uncertainty\s+-setup\s+([0-9.]+)\s+\[get_clocks clk\]} $sdc_text -> setup_uncertainty]} {
+    utl::error FLW 1200 "No setup uncertainty of clk found in $::env(MLSE_SDC_FILE)"
+}
+set margin $::env(MLSE_RECOVER_MARGIN)
+set percent $::env(MLSE_RECOVER_PERCENT)
+
+proc mlse_recover_count {} {
+    set counts [dict create LVT 0 SLVT 0 other 0]
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE"} continue
+        set name [$master getName]
+        if {[string match *_ASAP7_75t_SL $name]} {
+            dict incr counts SLVT
+        } elseif {[string match *_ASAP7_75t_L $name]} {
+            dict incr counts LVT
+        } else {
+            dict incr counts other
+        }
+        set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    return [format "LVT %d, SLVT %d, other %d, cell area %.1f um2" [dict get $counts LVT] \
+        [dict get $counts SLVT] [dict get $counts other] [expr {$area / $dbu / $dbu}]]
+}
+
+estimate_parasitics -global_routing
+utl::info FLW 1201 "Before power recovery: [mlse_recover_count]"
+report_worst_slack -max
+report_worst_slack -min
+report_power
+
+global_route -start_incremental
+set_clock_uncertainty -setup [expr {$setup_uncertainty + $margin}] [get_clocks clk]
+repair_timing -recover_power $percent -verbose
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+utl::info FLW 1202 "After power recovery at a setup margin of $margin ps: [mlse_recover_count]"
+report_worst_slack -max
+report_worst_slack -min
+report_power
+
+# Hold with the flow's margin, as the stage before did
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+utl::info FLW 1203 "After hold repair: [mlse_recover_count]"
+report_worst_slack -max
+report_worst_slack -min
