@@ -33,6 +33,12 @@ module mlse_engine
   // payload index (symbol - 16) of the decision in the packing stage at symbol 0
   localparam logic [8:0] PAYLOAD_START = 9'(-(DEPTH + PAYLOAD_FIRST - 1));
   localparam int MARK_DELAY = DEPTH + 5;
+  // The datapath runs for ACTIVE_START cycles after a start, long enough for
+  // the slot's keep (due about 15 cycles after its start) and for the last
+  // decisions of the slot before; a keep holds it on for ACTIVE_KEPT cycles,
+  // to the end of its slot and the slot's last payload decision.
+  localparam logic [8:0] ACTIVE_START = 9'd24;
+  localparam logic [8:0] ACTIVE_KEPT = 9'd272;
 
   // symbol 239 must be decided before the next segment starts
   if (DEPTH < 12 || DEPTH > 16) begin : g_depth_check
@@ -90,8 +96,54 @@ module mlse_engine
   logic [5:0]                        rep_index_q;
   logic [SAMPLE_BITS-1:0]            rep_sample_q;
 
+  // The datapath (select stage registers, branch metrics, add-compare-select,
+  // survivors and decision) is clocked only while a slot may still be kept:
+  // from each start until the slot's keep is due, and through a kept slot to
+  // its last payload decision. A slot that is not kept leaves no output, so
+  // the datapath's state in it is never seen, and a new start clears what a
+  // later slot's payload decisions read (path metrics at first3, survivors
+  // within the warm-up).
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active_q <= '0;
+    end else if (keep) begin
+      active_q <= ACTIVE_KEPT;
+    end else if (start && active_q < ACTIVE_START) begin
+      active_q <= ACTIVE_START;
+    end else if (active_q != '0) begin
+      active_q <= active_q - 9'd1;
+    end
+  end
+
+  assign active = start || keep || (active_q != '0) || rst;
+
+  // Whenever a slot's keep comes, the datapath has run in every cycle since
+  // the slot's start: active_q was loaded at the start and only counts down,
+  // so it is still above zero. Test mode holds the gates open.
+  keep_in_window : assert property (
+    @(posedge clk) disable iff (rst || test_mode)
+    keep |-> (active_q != '0)
+  );
+
+  // Each payload decision of a kept segment was loaded into the decision
+  // register while the datapath ran.
+  kept_decision_clocked : assert property (
+    @(posedge clk) disable iff (rst || test_mode)
+    (payload && word_keep) |-> $past(active)
+  );
+
+  mlse_clock_gate u_datapath_gate (
+    .clk         (clk),
+    .enable      (active),
+    .test_enable (test_mode),
+    .gated_clk   (datapath_clk)
+  );
+
   // Registers that load once in 16 or 64 cycles sit behind clock gates of
   // their own, opened by their load condition or the reset, and by test_mode.
+  logic datapath_clk;
+  logic [8:0] active_q;
+  logic active;
   logic cur_word_clk;
   logic next_word_clk;
   logic word_clk;
@@ -147,11 +199,11 @@ module mlse_engine
   // the next symbol is 0 or 1 of a segment: s(-2) = s(-1) = 0
   assign next_first = start || (sym_q == 8'd255) || (sym_q == 8'd0);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     slice_prev_q <= slice;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (rst || next_first) begin
       slice_use_q <= '0;
     end else begin
@@ -162,12 +214,12 @@ module mlse_engine
   // the sample register is kept in four identical copies, one per row p of
   // branch-metric units, to split its fanout; keep stops their merging
   for (genvar p = 0; p < 4; p++) begin : g_y1
-    (* keep *) always_ff @(posedge clk) begin
+    (* keep *) always_ff @(posedge datapath_clk) begin
       y1_q[p] <= sample;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     ent1_q <= entries;
   end
 
@@ -192,7 +244,7 @@ module mlse_engine
   for (genvar p = 0; p < 4; p++) begin : g_bm_p
     for (genvar c = 0; c < 4; c++) begin : g_bm_c
       mlse_branch_metric u_bm (
-        .clk         (clk),
+        .clk         (datapath_clk),
         .sample      (y1_q[p]),
         .entry       (ent1_q[4 * p + c]),
         .metric      (bm_q[p][c])
@@ -203,7 +255,7 @@ module mlse_engine
   // add-compare-select (c3)
 
   mlse_acs u_acs (
-    .clk   (clk),
+    .clk   (datapath_clk),
     .clear (first3_q),
     .bm    (bm_q),
     .pm    (pm),
@@ -222,7 +274,7 @@ module mlse_engine
         default: pred = surv_q[3][DEPTH-2:0];
       endcase
     end
-    always_ff @(posedge clk) begin
+    always_ff @(posedge datapath_clk) begin
       surv_q[c] <= {pred, 2'(c)};
     end
   end
@@ -238,7 +290,7 @@ module mlse_engine
   assign best_sel[2] = pm_less[1] & pm_less[3] & ~pm_less[5];
   assign best_sel[3] = pm_less[2] & pm_less[4] & pm_less[5];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     best_q <= {best_sel[2] | best_sel[3], best_sel[1] | best_sel[3]};
   end
 
@@ -246,7 +298,7 @@ module mlse_engine
 
   assign best_surv = surv_q[best_q];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     dec_out_q <= best_surv[DEPTH-1];
   end
 
