@@ -76,7 +76,7 @@ sustained:
 
 # Self-tests: each bad input must give FAIL for the reason named
 measure-selftest: flat-timing-selftest clock-tree-selftest vt-share-selftest floorplan-metrics-selftest \
-    sustained-selftest
+    sustained-selftest power-breakdown-selftest
 
 sustained-selftest:
 	rm -rf $(MEASURE_SELFTEST)/sustained && mkdir -p $(MEASURE_SELFTEST)/sustained
@@ -153,6 +153,29 @@ floorplan-metrics-selftest:
 	$(MEASURE_CASE) --case "channel limit lowered to 5 um" --expect "FAIL row 0: u_tile_0 | u_tile_1" -- \
 	    $(MEASURE_PYTHON) -B $(MEASURE_DIR)/floorplan_metrics.py --work $(MEASURE_SELFTEST) --stage $(MEASURE_STAGE) \
 	    --tile-odb $(MEASURE_TILE_ODB) --top-odb $(MEASURE_TOP_ODB) --channel-max-um 5
+
+# Power by unit and cell role, from the sign-off runs' instance tables
+#
+#   make power-breakdown
+#   make power-breakdown POWER_TILE_RUN=CLONE/build/signoff/mlse_tile \
+#       POWER_TOP_RUN=CLONE/build/signoff/mlse_top
+POWER_TILE_RUN ?= build/signoff/mlse_tile
+POWER_TOP_RUN ?= build/signoff/mlse_top
+POWER_MACRO_LIMITS ?= signoff/mlse_top.limits.toml
+POWER_OUT ?= build/measure/power_breakdown.rst
+POWER = cd $(MEASURE_ROOT) && $(MEASURE_PYTHON) -B $(MEASURE_DIR)/power_breakdown.py
+
+.PHONY: power-breakdown power-breakdown-selftest
+
+power-breakdown:
+	mkdir -p $(MEASURE_ROOT)/build/measure
+	$(POWER) --run tile=$(POWER_TILE_RUN) top=$(POWER_TOP_RUN) --macro-limits $(POWER_MACRO_LIMITS) \
+	    --out $(POWER_OUT) 2>&1 | tee build/measure/power_breakdown.log; exit $${PIPESTATUS[0]}
+
+# Copies of the tile run, each with one fault in instances.tsv, must fail
+power-breakdown-selftest:
+	mkdir -p $(MEASURE_SELFTEST)
+	$(POWER) --selftest $(MEASURE_SELFTEST)/power --run tile=$(POWER_TILE_RUN)
 
 # Outline and pin tables of the integration notes, from the top's floorplan
 #
