@@ -42,7 +42,6 @@ estimate_parasitics -global_routing
 utl::info FLW 1201 "Before power recovery: [mlse_recover_count]"
 report_worst_slack -max
 report_worst_slack -min
-report_power
 
 global_route -start_incremental
 set_clock_uncertainty -setup [expr {$setup_uncertainty + $margin}] [get_clocks clk]
@@ -55,7 +54,6 @@ estimate_parasitics -global_routing
 utl::info FLW 1202 "After power recovery at a setup margin of $margin ps: [mlse_recover_count]"
 report_worst_slack -max
 report_worst_slack -min
-report_power
 
 # Hold with the flow's margin, as the stage before did
 global_route -start_incremental
