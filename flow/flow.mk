@@ -36,7 +36,7 @@ TILE_FLOORPLAN_INPUTS = $(TILE_COMMON_INPUTS) $(FLOW_DIR)/tile/die_size.tcl \
 TILE_PLACE_INPUTS = $(TILE_COMMON_INPUTS) $(FLOW_DIR)/tile/post_global_place.tcl \
     $(FLOW_DIR)/common/scan.tcl $(FLOW_DIR)/tile/post_detail_place.tcl
 TILE_LATE_INPUTS = $(TILE_COMMON_INPUTS) $(TILE_ROUTE_CONFIG) $(FLOW_DIR)/common/set_rc.tcl
-TILE_CTS_INPUTS = $(TILE_LATE_INPUTS) $(FLOW_DIR)/common/post_cts.tcl
+TILE_CTS_INPUTS = $(TILE_LATE_INPUTS) $(FLOW_DIR)/common/post_cts.tcl $(FLOW_DIR)/tile/gated_trees.tcl
 TILE_ROUTE_INPUTS = $(TILE_LATE_INPUTS) $(FLOW_DIR)/common/recover_power.tcl
 TILE_FINAL_INPUTS = $(TILE_LATE_INPUTS)
 TILE_PICTURE_INPUTS = $(FLOW_DIR)/common/picture.sh $(FLOW_DIR)/common/picture.py \

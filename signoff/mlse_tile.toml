@@ -45,3 +45,8 @@ model = ["tb/models/fakeram7_256x32.sv"]
 [[macro]]
 name = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.sv"]
+
+# The tile's power on the workload at TT, recorded beside the top's goal
+# (each tile counts with this figure in the top's power)
+[[goal]]
+figure = "power_mw"

@@ -21,3 +21,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_AS
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/recover_power.tcl
 export MLSE_RECOVER_MARGIN = 15
 export MLSE_RECOVER_PERCENT = 100
+
+# Gated clock trees brought to the ungated registers' latency after the tree
+export MLSE_GATED_TREES_TCL = $(FLOW_TILE)/gated_trees.tcl
+export MLSE_GATE_DELAY_CELL = BUFx4_ASAP7_75t_L
+export MLSE_GATE_TOLERANCE = 8.0
