@@ -267,6 +267,24 @@ the segment that they belong to, and only kept words are driven with
 ``dec_word_valid``. In all other cycles the engine drives zero, so the tile
 output is the OR of its two engines.
 
+**Clock gating.** The datapath (the select stage's sample, entry and slice
+registers, the branch metrics, the add-compare-select, the survivors, the
+best state and the decision register) is clocked through a gate of its own.
+It is open from each ``feed_start`` for 24 cycles, long enough for the
+slot's ``feed_keep`` 14 cycles later and for the last decisions of the slot
+before, and from a ``feed_keep`` for 272 cycles, to the kept segment's last
+payload decision. A dropped slot then clocks the datapath for 24 cycles
+instead of 256. Its state in a dropped slot is never seen: the next start
+clears the path metrics at symbol 0, the warm-up replaces every survivor
+entry before the first payload decision, and a dropped slot's words and
+reports are not driven. The symbol counter, the first-symbol flags and the
+packing, keep, drive and report registers stay on the free clock. The current
+and next word registers, the word register and the two report registers have
+gates of their own, opened by their load conditions. Every gate's enable
+includes the tile's reset, and ``test_mode`` opens it. Two assertions in the
+engine check that a kept slot's datapath runs in every cycle from its start
+to its last payload decision.
+
 Reports
 -------
 
@@ -791,7 +809,12 @@ Clocks
 the SRAMs and the eight tiles. The top's tree reaches each tile's clock pin
 early by the tile's own insertion delay, so that tile and top registers are
 balanced, and the SRAMs' clock pins hang on the register tree rather than on
-a tree of their own. ``ring_clk`` drives only the ring node's registers in
+a tree of their own. Each SRAM is clocked through a clock gate in its
+wrapper, enabled by the macro's chip enable and opened by ``test_mode``, so
+that the macro sees only the edges of the cycles in which it is enabled; the
+gate stands where a leaf buffer of the register tree stands. In the tile,
+the trees behind the clock gates are brought to the ungated registers'
+latency by delay buffers in front of their gates. ``ring_clk`` drives only the ring node's registers in
 the north-east corner. The two clocks are asynchronous: the only paths
 between them are the handshake, its held data and the reset synchronizers,
 and each is bounded by a maximum delay. In ``shift`` both clocks run at

@@ -149,6 +149,7 @@ module mlse_adaptation
 
   mlse_table_ram u_table (
     .clk        (clk),
+    .test_mode  (test_mode),
     .enable     (ram_enable),
     .write      (ram_write),
     .address    (ram_address),

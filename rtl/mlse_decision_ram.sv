@@ -1,6 +1,7 @@
 // Decision buffer bank wrapper around the fakeram7_256x32 macro
 module mlse_decision_ram (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -8,12 +9,24 @@ module mlse_decision_ram (
   output logic [31:0] read_data
 );
 
+  // The macro's clock runs only in the cycles that it is enabled: its view
+  // charges every clock edge, whatever the chip enable. A macro has no
+  // reset, so the gate's enable is the chip enable alone; test_mode opens it.
+  logic ram_clk;
+
+  mlse_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_mode),
+    .gated_clk   (ram_clk)
+  );
+
   fakeram7_256x32 macro (
     .rd_out  (read_data),
     .addr_in (address),
     .we_in   (write),
     .wd_in   (write_data),
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (enable)
   );
 

@@ -8,6 +8,8 @@ module mlse_input_buffer
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  // opens the SRAMs' clock gates; 0 where an instance leaves it open
+  input  logic                 test_mode = 1'b0,
   input  logic [3:0]           phase,
   input  logic [4:0]           slot,
   input  logic                 live,
@@ -91,6 +93,7 @@ module mlse_input_buffer
     for (genvar h = 0; h < 2; h++) begin : g_half
       mlse_input_ram u_ram (
         .clk        (clk),
+        .test_mode  (test_mode),
         .enable     (bank_enable[b]),
         .write      (bank_write[b]),
         .address    (bank_address[b]),

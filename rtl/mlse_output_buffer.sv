@@ -198,6 +198,7 @@ module mlse_output_buffer
 
     mlse_decision_ram u_ram (
       .clk        (clk),
+      .test_mode  (test_mode),
       .enable     (bank_enable[b]),
       .write      (bank_write[b]),
       .address    (bank_address[b]),

@@ -233,6 +233,7 @@ module mlse_top
   mlse_input_buffer u_input_buffer (
     .clk        (clk),
     .rst_n      (core_rst_west_n),
+    .test_mode  (test_mode),
     .phase      (phase),
     .slot       (slot[4:0]),
     .live       (live),

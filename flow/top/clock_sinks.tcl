@@ -1,23 +1,62 @@
-# SRAM clock pins: off the clock net before the tree, onto a leaf of the
-# register tree after it
+# SRAM clock gates: off the clock net before the tree, onto the register tree
+# after it
 #
-# The tree builder would otherwise give the SRAMs and the tiles a macro tree
-# of their own, which clocked the SRAMs well before the flops that they talk to.
-# Hook scripts are sourced inside a proc, so the SRAM list is global.
+# Each SRAM's clock comes through a clock gate of its own (the RAM wrappers'
+# u_gate), so that the macro sees only the edges of the cycles that it is
+# enabled in. The tree builder would otherwise give the gates, with the
+# tiles, a macro tree of their own, which clocked the SRAMs well before the
+# flops that they talk to. Each gate's clock pin is taken off the clock net
+# before the tree and, after it, joined to the net that drives a leaf buffer
+# of the register tree near the gate: the gate then stands where a leaf
+# buffer stands, and the SRAM is clocked about when the flops are. The gate
+# is an ICGx5, so that it drives the macro's 25 fF clock pin itself.
+# Hook scripts are sourced inside a proc, so the gate list is global.
+
+set ::top_sram_gate_cell ICGx5_ASAP7_75t_L
+
+# The clock gate that drives an SRAM's clock pin
+proc top_sram_gate {inst} {
+    set net [[$inst findITerm clk] getNet]
+    if {$net eq "NULL"} {
+        utl::error FLW 980 "SRAM [$inst getName] has no clock net"
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
+        }
+    }
+    if {[llength $drivers] != 1 || ![string match ICG* [[[lindex $drivers 0] getMaster] getName]]} {
+        utl::error FLW 986 "SRAM [$inst getName] is not clocked by a clock gate of its own"
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads != 1} {
+        utl::error FLW 987 "The clock gate of SRAM [$inst getName] drives $loads pins"
+    }
+    return [lindex $drivers 0]
+}
 
 proc top_detach_sram_clocks {} {
     set ::top_sram_clocks {}
+    set master [[ord::get_db] findMaster $::top_sram_gate_cell]
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match fakeram* [[$inst getMaster] getName]]} continue
-        set iterm [$inst findITerm clk]
+        set gate [top_sram_gate $inst]
+        $gate swapMaster $master
+        set iterm [$gate findITerm CLK]
         set net [$iterm getNet]
         if {$net eq "NULL"} {
-            utl::error FLW 980 "SRAM [$inst getName] has no clock net"
+            utl::error FLW 988 "Clock gate [$gate getName] of SRAM [$inst getName] has no clock net"
         }
-        lappend ::top_sram_clocks [list [$inst getName] [$net getName]]
+        lappend ::top_sram_clocks [list [$gate getName] [$net getName] [$inst getName]]
         $iterm disconnect
     }
-    utl::info FLW 981 "Clock pins of [llength $::top_sram_clocks] SRAMs taken off the clock net"
+    utl::info FLW 981 "Clock pins of the gates of [llength $::top_sram_clocks] SRAMs taken off the clock net"
 }
 
 # The net that drives a flop's clock, if it reaches root through buffers and
@@ -64,8 +103,9 @@ proc top_attach_sram_clocks {} {
         dict set roots [lindex $entry 1] {}
     }
 
-    # Leaf nets of the ungated tree, with their drivers' positions
-    set leaves {}
+    # Nets that drive a leaf buffer of the ungated tree, with the leaf
+    # buffers' positions
+    set parents {}
     set seen {}
     foreach inst [$block getInsts] {
         if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
@@ -76,33 +116,32 @@ proc top_attach_sram_clocks {} {
             set leaf [top_ungated_leaf $net $root]
             if {$leaf eq ""} continue
             foreach iterm [$leaf getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set box [[$iterm getInst] getBBox]
-                    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-                    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-                    dict lappend leaves $root [list $leaf $x $y]
-                }
+                if {![$iterm isOutputSignal]} continue
+                set driver [$iterm getInst]
+                if {![regexp {^BUF} [[$driver getMaster] getName]]} continue
+                set parent [[$driver findITerm A] getNet]
+                if {$parent eq "NULL"} continue
+                set box [$driver getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                dict lappend parents $root [list $parent $x $y]
             }
         }
     }
 
-    # One SRAM a leaf: a clock pin is 25 fF, and two on one BUFx12 leaf
-    # (top-a21n, 56 fF of pins) gave its flops 83 ps of clock slew at TT
-    set taken {}
     foreach entry $::top_sram_clocks {
-        lassign $entry name root
-        if {![dict exists $leaves $root]} {
-            utl::error FLW 983 "No ungated leaf net of $root for $name"
+        lassign $entry name root sram
+        if {![dict exists $parents $root]} {
+            utl::error FLW 983 "No net of $root drives a leaf buffer, for the gate of $sram"
         }
-        set iterm [[$block findInst $name] findITerm clk]
+        set iterm [[$block findInst $name] findITerm CLK]
         set box [$iterm getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
         set best ""
         set best_distance 0
-        foreach leaf [dict get $leaves $root] {
-            lassign $leaf net leaf_x leaf_y
-            if {[dict exists $taken [$net getName]]} continue
+        foreach parent [dict get $parents $root] {
+            lassign $parent net leaf_x leaf_y
             set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
             if {$best eq "" || $distance < $best_distance} {
                 set best $net
@@ -110,11 +149,10 @@ proc top_attach_sram_clocks {} {
             }
         }
         if {$best eq ""} {
-            utl::error FLW 985 "No free ungated leaf net of $root for $name"
+            utl::error FLW 985 "No leaf buffer of $root near the gate of $sram"
         }
-        dict set taken [$best getName] 1
         $iterm connect $best
-        utl::info FLW 984 [format "%s/clk on %s, driver %.1f um away" $name [$best getName] \
-            [ord::dbu_to_microns $best_distance]]
+        utl::info FLW 984 [format "%s/CLK (%s) on %s, beside a leaf buffer %.1f um away" $name $sram \
+            [$best getName] [ord::dbu_to_microns $best_distance]]
     }
 }
