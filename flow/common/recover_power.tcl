@@ -5,8 +5,9 @@
 # routed slack differs from the global-route estimate, so the clock's setup
 # uncertainty is raised by MLSE_RECOVER_MARGIN (ps) while it runs: a path is
 # slowed only as long as it keeps that much slack. The SDC's own uncertainty
-# is read from MLSE_SDC_FILE. Hold is repaired again afterwards with the
-# flow's margin, since smaller cells can also make paths faster at FF.
+# is read from MLSE_SDC_FILE. Slew and load limits are repaired again
+# afterwards, and hold with the flow's margin, since smaller cells can also
+# make paths faster at FF.
 
 set sdc_in [open $::env(MLSE_SDC_FILE)]
 set sdc_text [read $sdc_in]
@@ -55,8 +56,12 @@ utl::info FLW 1202 "After power recovery at a setup margin of $margin ps: [mlse_
 report_worst_slack -max
 report_worst_slack -min
 
-# Hold with the flow's margin, as the stage before did
+# Slew, capacitance and fanout again: recovery downsizes buffers without
+# them (tile-sw2: a BUFx2 left on 77 loads of the statistics file's read
+# select, 455 ps of slew at SS against 320), then hold with the flow's
+# margin, as the stage before did
 global_route -start_incremental
+repair_design
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 global_route -end_incremental
