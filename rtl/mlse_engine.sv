@@ -132,6 +132,14 @@ module mlse_engine
     (payload && word_keep) |-> $past(active)
   );
 
+  // Between starts and keeps the datapath's window only shrinks, so a
+  // dropped slot stops the datapath once its start's window and the count
+  // of the kept slot before it have run out.
+  window_counts_down : assert property (
+    @(posedge clk) disable iff (rst || test_mode)
+    ((active_q != '0) && !start && !keep) |=> (active_q < $past(active_q))
+  );
+
   mlse_clock_gate u_datapath_gate (
     .clk         (clk),
     .enable      (active),
