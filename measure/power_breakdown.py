@@ -21,7 +21,7 @@ PORT_SEGMENT_CYCLES = 16
 HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 PHYSICAL = ("FILLER", "DECAP", "TAPCELL")
 REPAIR = ("place", "load_slew", "wire", "rebuffer", "max_cap", "split", "input", "output", "scan_out")
-TILE_CLOCK = ("clkbuf", "delaybuf")
+TILE_CLOCK = ("clkbuf", "delaybuf", "clk_gate_delay")
 TOP_CLOCK = ("clkbuf", "delaybuf", "clk_")
 
 # Group key, label and the class that the summary adds it to
@@ -47,7 +47,7 @@ TILE_GROUPS = [
     ("slicer_logic", "slicers (u_slicer, both engines), logic", "other logic"),
     ("tile_regs", "tile registers (feed_data_q, dec_word and others)", "other registers"),
     ("tile_logic", "remaining logic at the tile level", "other logic"),
-    ("clock_buffers", "clock-tree buffers (clkbuf*, delaybuf*)", "clock tree and gates"),
+    ("clock_buffers", "clock-tree buffers (clkbuf*, delaybuf*, clk_gate_delay*)", "clock tree and gates"),
     ("clock_loads", "clock dummy loads (clkload*)", "clock tree and gates"),
     ("clock_gates", "clock gates (ICG) outside u_file", "clock tree and gates"),
     ("hold_scan", "hold buffers on scan links", "hold buffers"),
@@ -111,6 +111,8 @@ def tile_group(name, cell):
     if role:
         return role
     flop = is_flop(cell)
+    if cell.startswith("ICG") and not name.startswith("u_file/"):
+        return "clock_gates"
     found = re.match(r"g_engine\[(\d+)\]\.(u_engine|u_slicer)/(.*)$", name)
     if found:
         engine, unit, rest = found.groups()
