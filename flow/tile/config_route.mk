@@ -27,8 +27,3 @@ export MLSE_GATED_TREES_TCL = $(FLOW_TILE)/gated_trees.tcl
 export MLSE_GATE_DELAY_CELL = BUFx4_ASAP7_75t_L
 export MLSE_GATE_TOLERANCE = 8.0
 
-# Hold margin of the repairs from the clock tree on: tile-sw2 signed off hold
-# at FF at +3.1 ps, 6.9 ps below the flow's 10 ps margin, on the input
-# ports' paths; 15 ps should leave about 8 ps at sign-off, about what
-# release 1.1 had (+6.7 ps).
-export HOLD_SLACK_MARGIN = 15
