@@ -61,3 +61,37 @@ east tiles run one cycle behind, latency stays 258         about 450 wires again
 The plan's Cross-die relays section and the Design review record (section
 Cross-die change, X1 to X19) describe the result and the cases worked
 through it.
+
+Power changes after release 1.1
+-------------------------------
+
+The power breakdown of release 1.1 (run record Power breakdown) is the
+reason for each of these changes. Each passed the bench (the tile's runs
+through the top, and the top's twelve runs) before it was committed; the
+sign-off runs that judged them are named in that record.
+
+=========================================================  ==================================================
+change                                                     reason
+=========================================================  ==================================================
+the engine's current-word, next-word, word and two         278 flops an engine that load once in 16 or 64
+report registers behind clock gates of their own,          cycles, clocked in every cycle (rel-1.1: every
+opened by their load condition or the reset                tile flop but the statistics file's on the free
+                                                           clock, their clock pins 3.7 mW of 23.1 mW)
+the engine's datapath behind a clock gate open for 24      rel-1.1: the engines drew 16.6 of the tile's
+cycles from a start and 272 from a keep; assertions        23.1 mW while 12% of the workload's cycles carry
+keep_in_window, kept_decision_clocked and                  samples; each assertion fails the bench when its
+window_counts_down                                         window is cut or held open
+each SRAM wrapper clocks its macro through a clock         rel-1.1: the SRAMs drew 20.2 mW, charged on every
+gate enabled by its chip enable; the input buffer's        clock edge, with ce_in high in 56%, 11% and 7% of
+test_mode port, with a default of 0                        the cycles
+=========================================================  ==================================================
+
+Mutants: tile-sw2's draw on the gated RTL caught 28 of 30 and 18 of 20.
+One survivor, ``active_q[5]`` stuck at 1, kept the datapath's gate open,
+which no output shows; the assertion ``window_counts_down`` was written for
+it and fails the bench on a copy of the RTL with that bit held high. The
+other new survivor, ``ent1_q[148]`` stuck at 0 in engine 1 (bias bit 4 of
+table entries 32 to 35), was not drawn in release 1.1. In the workload run
+that bit of those entries stays 0 throughout (tile-sw2's activity), and no
+run of the bench showed the mutant; the bench is locked as release 1.1's, so
+no run was added for it.
