@@ -86,12 +86,26 @@ gate enabled by its chip enable; the input buffer's        clock edge, with ce_i
 test_mode port, with a default of 0                        the cycles
 =========================================================  ==================================================
 
-Mutants: tile-sw2's draw on the gated RTL caught 28 of 30 and 18 of 20.
-One survivor, ``active_q[5]`` stuck at 1, kept the datapath's gate open,
-which no output shows; the assertion ``window_counts_down`` was written for
-it and fails the bench on a copy of the RTL with that bit held high. The
-other new survivor, ``ent1_q[148]`` stuck at 0 in engine 1 (bias bit 4 of
-table entries 32 to 35), was not drawn in release 1.1. In the workload run
-that bit of those entries stays 0 throughout (tile-sw2's activity), and no
-run of the bench showed the mutant; the bench is locked as release 1.1's, so
-no run was added for it.
+Mutants: sign-off's mutation check simulates a netlist that Yosys writes
+from the mutated RTL, without the RTL's assertions, and judges the bench by
+the outputs only. On the gated RTL its draws caught 28 of 30 and 18 of 20
+in the tile (tile-sw2) and 29 of 30 and 19 of 20 in the top (top-mut1,
+``--only lock,design,bench,coverage,mutants``), against release 1.1's 29 of
+30 and 19 of 20, and 30 of 30 and 19 of 20. The survivors that are new:
+
+* ``active_q[5]`` stuck at 1 (tile) and ``active_q < ACTIVE_START``
+  inverted (top): both change only the cycles in which the datapath is
+  clocked, which no output shows. The assertion ``window_counts_down``
+  fails the bench's RTL runs on a copy with ``active_q[5]`` held high, but
+  the mutation check runs no assertions, so it does not count there;
+* ``mark`` stuck at 1 as the condition of ``hold_y_q``'s load (top): the
+  register's clock gate opens only on ``mark`` or the reset, so the stuck
+  condition loads it only during the reset, before any report;
+* ``ent1_q[148]`` stuck at 0 in engine 1 (bias bit 4 of table entries 32
+  to 35, tile): not drawn in release 1.1. In the workload run that bit of
+  those entries stays 0 throughout (tile-sw2's activity), and no run of the
+  bench showed the mutant.
+
+The bench is locked as release 1.1's, so no run was added for these
+survivors. Release 1.1's bars are missed; sign-off's own (85% and 70%)
+pass.
