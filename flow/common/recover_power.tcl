@@ -58,10 +58,11 @@ report_worst_slack -min
 
 # Slew, capacitance and fanout again: recovery downsizes buffers without
 # them (tile-sw2: a BUFx2 left on 77 loads of the statistics file's read
-# select, 455 ps of slew at SS against 320), then hold with the flow's
-# margin, as the stage before did
+# select, 455 ps of slew at SS against 320). A margin of 5% keeps the routed
+# slew under the limit (with none, tile-sw4 had two pins at 320.1 ps).
+# Then hold with the flow's margin, as the stage before did
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 5 -cap_margin 5
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 global_route -end_incremental
