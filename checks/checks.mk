@@ -85,3 +85,23 @@ four-state-selftest: $(CELL_MODELS)
 
 checks-clean:
 	rm -rf $(CHECKS_WORK)
+
+# Engine gate: the bench with checks/engine_gate_checks.sv bound into every
+# engine; its self-test cuts the datapath's start window from 24 to 6 cycles
+# in a copy of the RTL, which must fail
+.PHONY: engine-gate engine-gate-selftest
+engine-gate:
+	JOBS=$(CHECKS_JOBS) $(CHECKS_DIR)/engine_gate.sh $(CHECKS_WORK)/engine-gate
+
+engine-gate-selftest:
+	rm -rf $(CHECKS_WORK)/engine-gate-selftest && mkdir -p $(CHECKS_WORK)/engine-gate-selftest/rtl
+	cp $(CHECKS_ROOT)/rtl/*.sv $(CHECKS_WORK)/engine-gate-selftest/rtl/
+	sed -i "s/ACTIVE_START = 9'd24;/ACTIVE_START = 9'd6;/" $(CHECKS_WORK)/engine-gate-selftest/rtl/mlse_engine.sv
+	grep -q "ACTIVE_START = 9'd6;" $(CHECKS_WORK)/engine-gate-selftest/rtl/mlse_engine.sv || \
+	    { echo "engine-gate-selftest: FAIL, the window was not cut in the copy"; exit 1; }
+	if JOBS=$(CHECKS_JOBS) $(CHECKS_DIR)/engine_gate.sh $(CHECKS_WORK)/engine-gate-selftest/run \
+	    $(CHECKS_WORK)/engine-gate-selftest/rtl > $(CHECKS_WORK)/engine-gate-selftest/run.log 2>&1; then \
+	    echo "engine-gate-selftest: FAIL, the cut window passed"; exit 1; \
+	elif grep -q 'keep_in_window' $(CHECKS_WORK)/engine-gate-selftest/run/run.*.log; then \
+	    echo "engine-gate-selftest: PASS, the cut window fails keep_in_window"; \
+	else echo "engine-gate-selftest: FAIL, the copy failed for another reason"; exit 1; fi

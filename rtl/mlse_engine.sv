@@ -117,28 +117,9 @@ module mlse_engine
 
   assign active = start || keep || (active_q != '0) || rst;
 
-  // Whenever a slot's keep comes, the datapath has run in every cycle since
-  // the slot's start: active_q was loaded at the start and only counts down,
-  // so it is still above zero. Test mode holds the gates open.
-  keep_in_window : assert property (
-    @(posedge clk) disable iff (rst || test_mode)
-    keep |-> (active_q != '0)
-  );
-
-  // Each payload decision of a kept segment was loaded into the decision
-  // register while the datapath ran.
-  kept_decision_clocked : assert property (
-    @(posedge clk) disable iff (rst || test_mode)
-    (payload && word_keep) |-> $past(active)
-  );
-
-  // Between starts and keeps the datapath's window only shrinks, so a
-  // dropped slot stops the datapath once its start's window and the count
-  // of the kept slot before it have run out.
-  window_counts_down : assert property (
-    @(posedge clk) disable iff (rst || test_mode)
-    ((active_q != '0) && !start && !keep) |=> (active_q < $past(active_q))
-  );
+  // checks/engine_gate_checks.sv, bound into every engine by an own check,
+  // shows that a kept slot's datapath runs in every cycle from its start to
+  // its last payload decision, and that a dropped slot stops it.
 
   mlse_clock_gate u_datapath_gate (
     .clk         (clk),
