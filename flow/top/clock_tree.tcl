@@ -138,7 +138,7 @@ proc top_balance_leaves {cell tolerance macro_cell} {
             # BUFx4 in front of a 25 fF clock pin gave 79 ps of clock slew
             # at TT (top-a21n, clk_leaf_delay_1912144)
             set leaf_cell $cell
-            foreach iterm [[[ord::get_db_block] findNet [get_full_name $driven]] getITerms] {
+            foreach iterm [[sta::sta_to_db_net $driven] getITerms] {
                 if {[[[$iterm getInst] getMaster] isBlock]} {
                     set leaf_cell $macro_cell
                 }
