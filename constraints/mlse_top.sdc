@@ -81,12 +81,15 @@ if {[llength $sram_cells] > 0} {
   set_timing_derate -late -cell_delay 1.10 $sram_cells
 }
 
-# The tile's view carries its early clock-to-output delays, and the late
-# derate covers its late ones with the on-chip variation inside the tile
-# (the view writer stops when they need more than 1.15)
+# The tile's view carries the middle of its early and late clock-to-output
+# delays. The late derate covers the late ones and the early derate the
+# early ones, each with the on-chip variation inside the tile; the view
+# writer stops when they need more (late 1.05 times the late end over the
+# middle, early 0.95 times the early end over it).
 set tile_cells [get_lib_cells -quiet */mlse_tile]
 if {[llength $tile_cells] > 0} {
-  set_timing_derate -late -cell_delay 1.15 $tile_cells
+  set_timing_derate -late -cell_delay 1.10 $tile_cells
+  set_timing_derate -early -cell_delay 0.905 $tile_cells
 }
 
 # Core interface

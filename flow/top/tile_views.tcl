@@ -4,8 +4,9 @@
 # write_timing_model gives every view the slow clock-to-output, which hides
 # hold misses at the top. write_timing_model leaves out the SDC's derates and
 # writes the late clock-to-output only, so the check arcs are recomputed with
-# the derates at several input slews and the output tables rebuilt from the
-# early arrival; the top's SDC derates the view's late side.
+# the derates at several input slews and the output tables rebuilt at the
+# middle of the early and late arrivals; the top's SDC derates the view's
+# late side up and its early side down, each by enough to cover its end.
 
 set corner $::env(TILE_CORNER)
 set out $::env(TILE_VIEWS)
@@ -285,7 +286,9 @@ set compared 0
 set off 0
 set spread 1.0
 set spread_at {}
-set early_tables {}
+set late_over_middle 1.0
+set early_over_middle 1.0
+set middle_tables {}
 foreach index $loads {
     foreach pin $outputs {
         set own [dict get $tables $pin cap]
@@ -302,7 +305,10 @@ foreach index $loads {
             }
             set written [lindex [dict get $tables $pin $table] [lsearch -exact $loads $index]]
             set difference [expr {[dict get $late $edge] - [dict get $early $edge]}]
-            dict lappend early_tables $pin $table [expr {$written - $difference}]
+            set middle [expr {$written - $difference / 2.0}]
+            dict lappend middle_tables $pin $table $middle
+            set late_over_middle [expr {max($late_over_middle, $written / $middle)}]
+            set early_over_middle [expr {min($early_over_middle, ($written - $difference) / $middle)}]
             # The table adds lumped gate delays to one timed arrival, which
             # holds only where the port's own net is short, so the check
             # takes the decision outputs and leaves scan_out alone.
@@ -334,10 +340,37 @@ utl::info FLW 980 [format "Output tables: %d late arrivals within %.3f ps of the
 if {$off > 0} {
     utl::error FLW 979 [format "Late arrivals at %d outputs and loads are more than %.0f ps and 1%% off the written tables, worst %.2f ps" $off $allowed_ps $apart_total]
 }
-# The top's SDC derates the view's late delays by 1.15: the spread and the
-# 5% of on-chip variation inside the tile must fit under it.
-if {$spread * 1.05 > 1.15} {
-    utl::error FLW 983 [format "Late over early clock-to-output %.4f needs more than the top's late derate of 1.15 on the view" $spread]
+# The tables hold the middle of the early arrival (the sharpest clock slew,
+# 5 ps) and the late one (the slowest, 40 ps). The top's SDC derates the view
+# late and early: the late one must cover the late arrival with the 5% of
+# on-chip variation inside the tile, and the early one the early arrival
+# with its 5%. Tables at the early arrival with a late derate alone (release
+# 1.1) put the whole window on the setup side: with the tile's insertion
+# delay at 327 ps, the top alone read setup out of the tiles 16.1 ps below
+# flat timing. Split, each side carries about half of it.
+set top_sdc [file normalize [file join [file dirname [info script]] .. .. constraints mlse_top.sdc]]
+set view_derate {}
+set sdc_in [open $top_sdc]
+foreach line [split [read $sdc_in] \n] {
+    if {[regexp {^\s*set_timing_derate\s+-(early|late)\s+-cell_delay\s+([0-9.]+)\s+\$tile_cells} $line -> side value]} {
+        dict set view_derate $side $value
+    }
+}
+close $sdc_in
+if {![dict exists $view_derate late] || ![dict exists $view_derate early]} {
+    utl::error FLW 984 "No early and late derate on the tile's view found in $top_sdc"
+}
+set late_derate [dict get $view_derate late]
+set early_derate [dict get $view_derate early]
+utl::info FLW 985 [format "Derates on the view need late %.4f and early %.4f; the top's SDC gives %s and %s" \
+    [expr {1.05 * $late_over_middle}] [expr {0.95 * $early_over_middle}] $late_derate $early_derate]
+if {1.05 * $late_over_middle > $late_derate} {
+    utl::error FLW 983 [format "Late over middle clock-to-output %.4f needs more than the top's late derate of %s on the view" \
+        $late_over_middle $late_derate]
+}
+if {0.95 * $early_over_middle < $early_derate} {
+    utl::error FLW 986 [format "Early over middle clock-to-output %.4f needs less than the top's early derate of %s on the view" \
+        $early_over_middle $early_derate]
 }
 
 set lib_lines {}
@@ -353,7 +386,7 @@ foreach line [split $lib_text \n] {
     } elseif {[regexp {^\s*(\w+)\(} $line -> name] && $name ne "values" && $name ne "index_1"} {
         set table [expr {$rising ? $name : {}}]
     } elseif {$table in {cell_rise cell_fall} && [regexp {^(\s*values\(")[^"]+("\).*)$} $line -> head tail]} {
-        set values [lrange [dict get $early_tables $pin] 0 end]
+        set values [lrange [dict get $middle_tables $pin] 0 end]
         set row {}
         foreach {name value} $values {
             if {$name eq $table} {
