@@ -213,9 +213,10 @@ top Liberty          SS, TT and FF, each written alone. Timed at 60 ps on
 tile Liberty         the same limit, with ``scan_en`` and ``test_mode``
                      left free, as the top's flow and sign-off used it.
                      Setup and hold constraints with the 5% derate, indexed
-                     by input slew (5 to 100 ps), early clock-to-output
-                     tables, and a late derate of 1.15 on the view in the
-                     top's SDC
+                     by input slew (5 to 100 ps), clock-to-output tables
+                     at the middle of the early and late arrivals, and a
+                     late derate of 1.10 and an early one of 0.905 on the
+                     view in the top's SDC
 SRAM Liberty         the kit's typical view only, taken 10% faster and 10%
                      slower at every corner
 SPEF                 one extraction (the kit has one set of rules), written

@@ -76,7 +76,8 @@ $(1): $(2) $(3) FORCE
 	    mv $$@.new $$@; fi
 endef
 
-$(eval $(call top_content_stamp,$(TOP_VIEW_STAMP),$(TILE_VIEW_ODB) $(TILE_VIEW_SDC) $(TOP_FLOW_DIR)/top/tile_views.tcl,))
+# The view writer reads the derates on the view from the top's SDC
+$(eval $(call top_content_stamp,$(TOP_VIEW_STAMP),$(TILE_VIEW_ODB) $(TILE_VIEW_SDC) $(TOP_FLOW_DIR)/top/tile_views.tcl $(TOP_PROJECT_ROOT)/constraints/mlse_top.sdc,))
 $(eval $(call top_content_stamp,$(TOP_STAMPS)/synth.sha256,$(TOP_SYNTH_INPUTS),))
 $(eval $(call top_content_stamp,$(TOP_STAMPS)/floorplan.sha256,$(TOP_FLOORPLAN_INPUTS),$(TOP_STAMPS)/synth.sha256))
 $(eval $(call top_content_stamp,$(TOP_STAMPS)/place.sha256,$(TOP_PLACE_INPUTS),$(TOP_STAMPS)/floorplan.sha256))
@@ -197,3 +198,29 @@ top-bumps: $(TOP_RESULTS)/2_floorplan.odb
 .PHONY: scan-selftest
 scan-selftest:
 	cd $(TOP_PROJECT_ROOT) && openroad -exit -no_init -threads 1 flow/common/scan_selftest.tcl
+
+# The view writer's derate checks on bad inputs: copies of the top's SDC with
+# the view's late derate at 1.05 (too little for the late end) and its early
+# derate at 0.95 (too much for the early end), each written for the slow
+# corner from the routed tile. Both must stop with their error.
+TILE_VIEWS_SELFTEST = $(TOP_WORK)/tile_views_selftest
+.PHONY: tile-views-selftest
+tile-views-selftest: $(TILE_VIEW_RESULTS)/6_final.odb
+	rm -rf $(TILE_VIEWS_SELFTEST) && mkdir -p $(TILE_VIEWS_SELFTEST)/late $(TILE_VIEWS_SELFTEST)/early
+	sed 's/-late -cell_delay 1.10 $$tile_cells/-late -cell_delay 1.05 $$tile_cells/' \
+	    $(TOP_PROJECT_ROOT)/constraints/mlse_top.sdc > $(TILE_VIEWS_SELFTEST)/late/mlse_top.sdc
+	sed 's/-early -cell_delay 0.905 $$tile_cells/-early -cell_delay 0.95 $$tile_cells/' \
+	    $(TOP_PROJECT_ROOT)/constraints/mlse_top.sdc > $(TILE_VIEWS_SELFTEST)/early/mlse_top.sdc
+	for case in late early; do \
+	    ! cmp -s $(TOP_PROJECT_ROOT)/constraints/mlse_top.sdc $(TILE_VIEWS_SELFTEST)/$$case/mlse_top.sdc \
+	        || { echo "tile-views-selftest: the $$case copy equals the SDC"; exit 1; }; \
+	    TILE_CORNER=slow TILE_VIEWS=$(TILE_VIEWS_SELFTEST)/$$case TILE_ODB=$(TILE_VIEW_RESULTS)/6_final.odb \
+	    TILE_SDC=$(TILE_VIEW_SDC) TILE_TREE=1 TILE_ROUTED=1 TILE_VIEW_TOP_SDC=$(TILE_VIEWS_SELFTEST)/$$case/mlse_top.sdc \
+	    openroad -exit -no_init -threads 2 $(TOP_FLOW_DIR)/top/tile_views.tcl > $(TILE_VIEWS_SELFTEST)/$$case.log 2>&1 & \
+	done; wait; status=0; \
+	for case in late:FLW-0983 early:FLW-0993; do \
+	    name=$${case%%:*}; error=$${case#*:}; \
+	    if grep -q "ERROR $$error" $(TILE_VIEWS_SELFTEST)/$$name.log && ! grep -q '^tile_views: done' $(TILE_VIEWS_SELFTEST)/$$name.log; then \
+	        echo "tile-views-selftest: $$name derate copy stopped with $$error, as it must"; \
+	    else echo "tile-views-selftest: FAIL, $$name derate copy did not stop with $$error"; status=1; fi; \
+	done; exit $$status

@@ -144,8 +144,10 @@ proc top_balance_leaves {cell tolerance macro_cell} {
                 }
             }
             for {set i 0} {$i < $count} {incr i} {
-                set driven_name [get_full_name $driven]
-                insert_buffer -buffer_cell $leaf_cell -net $driven_name -location [top_centroid $names] \
+                # The timer's net object, not its name: a net that repair
+                # cloned is named like clonenet_1_u_adaptation/broadcast_clk,
+                # which a name lookup reads as a path and does not find
+                insert_buffer -buffer_cell $leaf_cell -net $driven -location [top_centroid $names] \
                     -buffer_name clk_leaf_delay_$index -net_name clk_leaf_delay_net_$index
                 incr index
                 set driven [get_nets -of_objects [get_pins [lindex $names 0]/CLK]]

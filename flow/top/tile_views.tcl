@@ -349,6 +349,10 @@ if {$off > 0} {
 # delay at 327 ps, the top alone read setup out of the tiles 16.1 ps below
 # flat timing. Split, each side carries about half of it.
 set top_sdc [file normalize [file join [file dirname [info script]] .. .. constraints mlse_top.sdc]]
+# A copy with other derates, for the check's own test (make tile-views-selftest)
+if {[info exists ::env(TILE_VIEW_TOP_SDC)]} {
+    set top_sdc $::env(TILE_VIEW_TOP_SDC)
+}
 set view_derate {}
 set sdc_in [open $top_sdc]
 foreach line [split [read $sdc_in] \n] {
@@ -358,19 +362,19 @@ foreach line [split [read $sdc_in] \n] {
 }
 close $sdc_in
 if {![dict exists $view_derate late] || ![dict exists $view_derate early]} {
-    utl::error FLW 984 "No early and late derate on the tile's view found in $top_sdc"
+    utl::error FLW 989 "No early and late derate on the tile's view found in $top_sdc"
 }
 set late_derate [dict get $view_derate late]
 set early_derate [dict get $view_derate early]
-utl::info FLW 985 [format "Derates on the view need late %.4f and early %.4f; the top's SDC gives %s and %s" \
+utl::info FLW 992 [format "Derates on the view need late %.4f and early %.4f; the top's SDC gives %s and %s" \
     [expr {1.05 * $late_over_middle}] [expr {0.95 * $early_over_middle}] $late_derate $early_derate]
 if {1.05 * $late_over_middle > $late_derate} {
-    utl::error FLW 983 [format "Late over middle clock-to-output %.4f needs more than the top's late derate of %s on the view" \
-        $late_over_middle $late_derate]
+    utl::error FLW 983 [format "Late over middle clock-to-output %.4f needs a late derate of at least %.4f on the view; the top's SDC gives %s" \
+        $late_over_middle [expr {1.05 * $late_over_middle}] $late_derate]
 }
 if {0.95 * $early_over_middle < $early_derate} {
-    utl::error FLW 986 [format "Early over middle clock-to-output %.4f needs less than the top's early derate of %s on the view" \
-        $early_over_middle $early_derate]
+    utl::error FLW 993 [format "Early over middle clock-to-output %.4f needs an early derate of at most %.4f on the view; the top's SDC gives %s" \
+        $early_over_middle [expr {0.95 * $early_over_middle}] $early_derate]
 }
 
 set lib_lines {}
