@@ -22,8 +22,10 @@
 #      exceeds TOP_ECO_CLOCK_SLEW_SS ps is swapped to SLVT (sign-off's limit
 #      is 60 ps at TT; top-q8's worst clock pin read 75.8 ps at SS and
 #      61.4 ps at TT);
+#   1b. then the capturing flip-flops of the paths still under the margin,
+#      for their shorter setup time;
 #   3. hold at FF, func and shift: a swapped cell on a path with hold slack
-#      under TOP_ECO_HOLD_MARGIN ps is swapped back.
+#      under TOP_ECO_HOLD_MARGIN ps, or capturing one, is swapped back.
 # Hold buffers (HB*), latches and clock gates are never swapped.
 # Every swap is printed (TOP-ECO lines) with its reason, and the counts at
 # the end.
@@ -79,6 +81,17 @@ proc top_eco_vt_path_cells {paths} {
         }
     }
     return $cells
+}
+
+# the flip-flop that captures a path, or "" (a port or another cell)
+proc top_eco_vt_capture {path} {
+    if {[catch {get_cells -of_objects [get_property $path endpoint]} inst] || [llength $inst] != 1} {
+        return ""
+    }
+    if {![regexp {^(DFF|SDF)} [get_property $inst ref_name]]} {
+        return ""
+    }
+    return $inst
 }
 
 # slack of the worst path of a kind (max or min) in the given scene, ps
@@ -163,6 +176,34 @@ proc top_eco_vt {} {
         }
     }
 
+    # 1b. capturing flip-flops of the paths still under the margin: an SLVT
+    # flip-flop has the shorter setup time. In top-w7 the east arm relay's
+    # path to u_output_buffer/record[11] kept -5.2 ps with its logic and its
+    # launching flip-flop already SLVT, its capture clock 88 ps ahead of the
+    # launch clock. Step 3 undoes a capture swap that costs hold at its D pin
+    # or on the paths that it launches.
+    set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $setup_margin -scenes $slow]
+    set count 0
+    foreach path $paths {
+        set inst [top_eco_vt_capture $path]
+        if {$inst eq ""} {
+            continue
+        }
+        set name [get_full_name $inst]
+        if {[dict exists $swapped $name]} {
+            continue
+        }
+        set twin [top_eco_vt_twin [get_property $inst ref_name] 1]
+        if {$twin ne ""} {
+            dict set swapped $name [get_property $inst ref_name]
+            top_eco_vt_replace $inst $twin "setup, capture"
+            incr count
+        }
+    }
+    puts "TOP-ECO setup, capture: [llength $paths] paths under $setup_margin ps, $count capturing flip-flops swapped,\
+        worst now [top_eco_vt_worst max $slow] ps"
+
     # 2. clock slew: the drivers of clock nets with a sink over the limit
     set count 0
     foreach pin [all_registers -clock_pins] {
@@ -195,7 +236,15 @@ proc top_eco_vt {} {
         top_eco_vt_mode $mode
         set paths [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
             -slack_max $hold_margin -scenes $fast]
-        dict for {name inst} [top_eco_vt_path_cells $paths] {
+        set cells [top_eco_vt_path_cells $paths]
+        # the capturing flip-flops too, whose hold time the swap changes
+        foreach path $paths {
+            set inst [top_eco_vt_capture $path]
+            if {$inst ne ""} {
+                dict set cells [get_full_name $inst] $inst
+            }
+        }
+        dict for {name inst} $cells {
             if {[dict exists $swapped $name]} {
                 top_eco_vt_replace $inst [dict get $swapped $name] "hold in $mode, undone"
                 dict unset swapped $name
