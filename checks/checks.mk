@@ -105,3 +105,35 @@ engine-gate-selftest:
 	elif grep -q 'keep_in_window' $(CHECKS_WORK)/engine-gate-selftest/run/run.*.log; then \
 	    echo "engine-gate-selftest: PASS, the cut window fails keep_in_window"; \
 	else echo "engine-gate-selftest: FAIL, the copy failed for another reason"; exit 1; fi
+
+# Two of sign-off's surviving mutants of the engine gate, put into copies of
+# the RTL by hand, against the engine gate's bound checks. Sign-off's
+# mutation check runs the bench without these checks, and the bench is
+# locked, so the mutants survive there; this shows whether the own check
+# catches them. Each copy must fail it.
+#   start-compare: 'active_q < ACTIVE_START' inverted in 'start && active_q <
+#     ACTIVE_START' (rtl/mlse_engine.sv, top-sw7b's survivor 26)
+#   count-bit5: active_q[5] stuck at 1 (tile-sw6's survivor 102), as a last
+#     assignment of the bit in the register's process
+.PHONY: engine-gate-survivors
+engine-gate-survivors:
+	rm -rf $(CHECKS_WORK)/engine-gate-survivors
+	status=0; \
+	for mutant in start-compare count-bit5; do \
+	    dir=$(CHECKS_WORK)/engine-gate-survivors/$$mutant; mkdir -p $$dir/rtl; \
+	    cp $(CHECKS_ROOT)/rtl/*.sv $$dir/rtl/; \
+	    case $$mutant in \
+	    start-compare) sed -i 's/end else if (start \&\& active_q < ACTIVE_START) begin/end else if (start \&\& !(active_q < ACTIVE_START)) begin/' $$dir/rtl/mlse_engine.sv;; \
+	    count-bit5) sed -i "s/      active_q <= active_q - 9'd1;/      active_q <= active_q - 9'd1;\n    end\n    if (1'b1) begin\n      active_q[5] <= 1'b1;/" $$dir/rtl/mlse_engine.sv;; \
+	    esac; \
+	    if cmp -s $(CHECKS_ROOT)/rtl/mlse_engine.sv $$dir/rtl/mlse_engine.sv; then \
+	        echo "engine-gate-survivors: FAIL, $$mutant was not put into the copy"; status=1; continue; fi; \
+	    if JOBS=$(CHECKS_JOBS) $(CHECKS_DIR)/engine_gate.sh $$dir/run $$dir/rtl > $$dir/run.log 2>&1; then \
+	        echo "engine-gate-survivors: $$mutant passed the engine gate's checks (not caught)"; status=1; \
+	    elif grep -q 'ENGINE GATE FAIL build' $$dir/run.log; then \
+	        echo "engine-gate-survivors: FAIL, the $$mutant copy did not build ($$dir/run/build.log)"; status=1; \
+	    else \
+	        echo "engine-gate-survivors: $$mutant caught: $$(grep -l -e 'Assertion failed' -e 'BENCH FAIL' $$dir/run/run.*.log | wc -l) runs fail," \
+	            "$$(grep -h -o -e 'keep_in_window' -e 'kept_decision_clocked' -e 'window_counts_down' -e 'BENCH FAIL' $$dir/run/run.*.log | sort | uniq -c | tr -s ' ' | tr '\n' ';')"; \
+	    fi; \
+	done; exit $$status
