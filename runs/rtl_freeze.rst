@@ -108,4 +108,15 @@ in the tile (tile-sw2) and 29 of 30 and 19 of 20 in the top (top-mut1,
 
 The bench is locked as release 1.1's, so no run was added for these
 survivors. Release 1.1's bars are missed; sign-off's own (85% and 70%)
-pass.
+pass. The engine gate's own check (``make engine-gate``, with the three
+assertions bound in) catches the first two: ``make engine-gate-survivors``
+puts each into a copy of the RTL, and 10 of the 12 runs fail on each
+(``keep_in_window`` for the inverted compare, ``window_counts_down`` for
+the stuck bit; the two test-mode runs disable the checks). The final
+top's sign-off (top-sw7b) caught 29 of 30 and 19 of 20, with the inverted
+compare and ``mark`` among the survivors, and the final tile's (tile-sw6)
+28 of 30 and 18 of 20, whose survivors are ``active_q[5]``, ``ent1_q[148]``,
+the tile's ``rst_n_q`` held at 1 in ``feed_load_q``'s reset branch and
+engine 0's ``rst`` held at 0 in ``rst || first5_q`` of engine 1's
+``pc_q``, the same four as in tile-sw4 and tile-sw5. The last two are
+not gate mutants and are not tried against the own check.
