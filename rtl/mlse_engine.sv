@@ -96,6 +96,10 @@ module mlse_engine
   logic [5:0]                        rep_index_q;
   logic [SAMPLE_BITS-1:0]            rep_sample_q;
 
+  logic datapath_clk;
+  logic [8:0] active_q;
+  logic active;
+
   // The datapath (select stage registers, branch metrics, add-compare-select,
   // survivors and decision) is clocked only while a slot may still be kept:
   // from each start until the slot's keep is due, and through a kept slot to
@@ -130,9 +134,6 @@ module mlse_engine
 
   // Registers that load once in 16 or 64 cycles sit behind clock gates of
   // their own, opened by their load condition or the reset, and by test_mode.
-  logic datapath_clk;
-  logic [8:0] active_q;
-  logic active;
   logic cur_word_clk;
   logic next_word_clk;
   logic word_clk;
