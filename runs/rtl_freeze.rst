@@ -84,7 +84,16 @@ window_counts_down                                         window is cut or held
 each SRAM wrapper clocks its macro through a clock         rel-1.1: the SRAMs drew 20.2 mW, charged on every
 gate enabled by its chip enable; the input buffer's        clock edge, with ce_in high in 56%, 11% and 7% of
 test_mode port, with a default of 0                        the cycles
+the datapath gate's active_q, active and datapath_clk      measure-w6, measure-w7: Icarus found them used
+declared ahead of their first use (4eec6ae), no logic      before their declarations, and the four-state run
+changed                                                    of the RTL failed to elaborate; the tile's
+                                                           synthesized netlist is the same to the byte
 =========================================================  ==================================================
+
+The assertions were moved out of the engine into an own check
+(``make engine-gate``) after top-sw4's gate-level simulation, where they
+fired from random starts. The four-state run of the RTL, which had not been
+run on the gated RTL before measure-w6, is what found the declarations.
 
 Mutants: sign-off's mutation check simulates a netlist that Yosys writes
 from the mutated RTL, without the RTL's assertions, and judges the bench by
