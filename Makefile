@@ -43,8 +43,8 @@ early-top: top-synth
 # whole sign-off of both levels, tile first
 # The project's own checks run beside the command: flat timing, clock trees,
 # SLVT share and floorplan across levels, the scan shift and four-state
-# simulations and the engine gate's bound checks, each with its bad-input
-# selftest. They read the command's
+# simulations, the engine gate's bound checks, the power window and the SRAM
+# additions, each with its bad-input selftest. They read the command's
 # netlists and SPEF, so they come after it, and they run even where a level
 # fails, so that every result is printed. The target fails if anything did.
 signoff: tile-final top-final
@@ -52,7 +52,9 @@ signoff: tile-final top-final
 	$(SIGNOFF) run signoff/mlse_tile.toml -j $(JOBS) || status=1; \
 	$(SIGNOFF) run signoff/mlse_top.toml -j $(JOBS) || status=1; \
 	$(MAKE) -k measure measure-selftest scan-shift-tile scan-shift-top four-state \
-	    scan-shift-tile-selftest four-state-selftest engine-gate engine-gate-selftest || status=1; \
+	    scan-shift-tile-selftest four-state-selftest engine-gate engine-gate-selftest \
+	    power-window-trace power-window-signoff power-window-selftest \
+	    sram-additions sram-additions-selftest || status=1; \
 	exit $$status
 
 ci:
@@ -66,6 +68,7 @@ ci-function:
 	$(PYTHON) model/test_model.py
 	JOBS=3 tb/bound_checks.sh build/tb/bound
 	$(MAKE) engine-gate
+	$(MAKE) power-window-trace
 	$(SIGNOFF) run signoff/mlse_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/mlse_top.ci
 	$(SIGNOFF) run signoff/mlse_tile.toml --only lock,design,bench,coverage -j 4 --out build/signoff/mlse_tile.ci
 

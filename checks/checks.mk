@@ -137,3 +137,20 @@ engine-gate-survivors:
 	            "$$(grep -h -o -e 'keep_in_window' -e 'kept_decision_clocked' -e 'window_counts_down' -e 'BENCH FAIL' $$dir/run/run.*.log | sort | uniq -c | tr -s ' ' | tr '\n' ';')"; \
 	    fi; \
 	done; exit $$status
+
+# Power window: the bench's cycle trace of the valids against the window of
+# both sign-off configurations, sign-off's own runs against the window, and
+# the self-test on a window moved into the idle part of the run
+POWER_WINDOW = cd $(CHECKS_ROOT) && JOBS=$(CHECKS_JOBS) timeout $(CHECKS_TIMEOUT) $(CHECKS_PYTHON) -B \
+    $(CHECKS_DIR)/power_window.py
+POWER_WINDOW_RUNS ?= --run top=$(CHECKS_ROOT)/build/signoff/mlse_top --run tile=$(CHECKS_ROOT)/build/signoff/mlse_tile
+
+.PHONY: power-window-trace power-window-signoff power-window-selftest
+power-window-trace:
+	$(POWER_WINDOW) trace --out $(CHECKS_WORK)/power-window
+
+power-window-signoff:
+	$(POWER_WINDOW) signoff $(POWER_WINDOW_RUNS)
+
+power-window-selftest:
+	$(POWER_WINDOW) selftest --out $(CHECKS_WORK)/power-window $(POWER_WINDOW_RUNS)

@@ -7,8 +7,8 @@ requirements and the plan alone. Each finding below is a concrete case that
 breaks the plan as it was drafted, with the fix now in the specification and
 the test or run that covers it. Findings R1 to R10 come from the first
 review and C1 to C5 from a second reading of the plan. Findings X1 to X15
-come from the review of the cross-die change. Bench runs are those of the
-Biskra-MLSE top testbench, section Runs.
+come from the review of the cross-die change, and L1 came up after release
+1.2. Bench runs are those of the Biskra-MLSE top testbench, section Runs.
 
 Plan before design work
 =======================
@@ -461,3 +461,32 @@ written.
        idle word).
      - ``make bench`` (16 of 16 items, latency 258, no spread) and the
        global route of top-a8.
+
+Later finding
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - L1
+     - Once each SRAM's clock is gated by its chip enable, an idle macro
+       draws less than the drop analysis assumes. On the whole workload run,
+       mostly idle, release 1.2 charged the 256x64, 256x32 and 64x28 1.89,
+       0.41 and 0.30 mW against the assumed 3.0, 2.0 and 0.5 mW. Power and
+       drop were also judged on that run rather than on the full-load
+       traffic that the block carries in the chip.
+     - medium
+     - Power and drop are judged at both levels on the workload's full-load
+       burst (``[power] from_ns`` and ``to_ns``). The limits no longer fix
+       the 256x64's addition, and the top's configuration sets, for each
+       macro, the addition that brings every instance to at least its
+       assumed figure on that window.
+     - ``make power-window-trace``, ``power-window-signoff`` and
+       ``sram-additions`` with their self-tests, and sign-off's power and
+       ``ir`` at both levels.

@@ -855,9 +855,13 @@ bump rows on M9. The static drop of 3% per rail is shared as 0.5% in the tile
 and 2.5% in the top, since the top's mesh carries the whole block's current
 and the west end, with four macros in about 40 x 100 um, is its densest part.
 The macros are taken at 3.0 mW per 256x64, 2.0 mW per 256x32 and 0.5 mW for
-the 64x28. Their Liberty already gives each about 2.7 mW at this clock, so
-sign-off adds 0.3 mW to each 256x64 and takes the others at their Liberty
-power, which is above the assumed figure.
+the 64x28. A macro's Liberty power follows how often its gated clock runs
+(about 2.7 mW at this clock when it runs in every cycle), so the top's
+sign-off configuration adds to each macro what brings its lowest-drawing
+instance to at least the assumed figure on the power window, the steady
+part of the workload's burst. On release 1.2's build that is 0.28 mW for
+each 256x64 (2.72 mW from Liberty) and nothing for the 256x32 (2.40 mW) and
+the 64x28 (1.43 mW).
 
 Size
 ====

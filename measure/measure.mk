@@ -161,7 +161,7 @@ floorplan-metrics-selftest:
 #       POWER_TOP_RUN=CLONE/build/signoff/mlse_top
 POWER_TILE_RUN ?= build/signoff/mlse_tile
 POWER_TOP_RUN ?= build/signoff/mlse_top
-POWER_MACRO_LIMITS ?= signoff/mlse_top.limits.toml
+POWER_MACRO_LIMITS ?= signoff/mlse_top.limits.toml signoff/mlse_top.toml
 POWER_OUT ?= build/measure/power_breakdown.rst
 POWER = cd $(MEASURE_ROOT) && $(MEASURE_PYTHON) -B $(MEASURE_DIR)/power_breakdown.py
 
@@ -217,3 +217,21 @@ integration-pins-selftest:
 	    $(MEASURE_PINS) --odb $(MEASURE_PINS_ODB) --run "" \
 	    --out $(MEASURE_SELFTEST)/integration_pins.rst --work $(MEASURE_SELFTEST)/pins
 	test ! -e $(MEASURE_SELFTEST)/integration_pins.rst
+
+# SRAM additions of the drop analysis, from the top's sign-off run
+#
+#   make sram-additions                 the committed block against the run
+#   make sram-additions-write SRAM_RUN_LABEL=NAME   rewrite the block
+#   make sram-additions-selftest
+SRAM_RUN ?= $(MEASURE_TOP_SIGNOFF)
+SRAM_ADDITIONS = cd $(MEASURE_ROOT) && $(MEASURE_PYTHON) -B $(MEASURE_DIR)/sram_additions.py --run $(SRAM_RUN)
+
+.PHONY: sram-additions sram-additions-write sram-additions-selftest
+sram-additions:
+	$(SRAM_ADDITIONS) --check
+
+sram-additions-write:
+	$(SRAM_ADDITIONS) --write --label $(SRAM_RUN_LABEL)
+
+sram-additions-selftest:
+	$(SRAM_ADDITIONS) --selftest $(MEASURE_SELFTEST)/sram-additions

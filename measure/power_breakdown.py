@@ -11,6 +11,7 @@ import shutil
 import subprocess
 import sys
 import tomllib
+from pathlib import Path
 
 from measure_lib import Unmeasured, Verdict, main_guard
 
@@ -590,11 +591,14 @@ def breakdown(level, run, out, verdict, tile_run=None, macro_limits=None):
             tile_mw = exact
         extra["tiles"] = sums["tiles"][4] * tile_mw * 1e-3
         additions = {}
-        if macro_limits:
-            if not os.path.isfile(macro_limits):
-                raise Unmeasured(f"input missing: {macro_limits}")
-            with open(macro_limits, "rb") as handle:
-                additions = tomllib.load(handle).get("power", {}).get("macro_mw", {})
+        for path in macro_limits or []:
+            if not os.path.isfile(path):
+                raise Unmeasured(f"input missing: {path}")
+            with open(path, "rb") as handle:
+                for macro, value in tomllib.load(handle).get("power", {}).get("macro_mw", {}).items():
+                    if macro in additions:
+                        raise Unmeasured(f"{path}: [power.macro_mw] {macro} is set twice")
+                    additions[macro] = value
         for key in keys:
             if key.startswith("sram:"):
                 extra[key] = sums[key][4] * additions.get(key[len("sram:"):], 0.0) * 1e-3
@@ -742,6 +746,11 @@ def breakdown(level, run, out, verdict, tile_run=None, macro_limits=None):
 
     out.heading("Workload", "~")
     period = figures.get("period_clk_ns", figures.get("period_ns"))
+    if period is None:
+        # a power-only run (--only power,ir) has no timing figures: take clk's period from design.json
+        period = next(c["period_ns"] for c in json.loads((Path(__file__).resolve().parent.parent
+                                                           / "design.json").read_text())["clocks"]
+                      if c["port"] == "clk")
     seconds = figures["workload_ns"] * 1e-9
     cycles = figures["workload_ns"] / period
     clock = pin_activity(activity, "clk", "port")[0] / 2
@@ -849,7 +858,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--run", nargs="+", required=True,
                         help="LEVEL=DIR of a sign-off run, LEVEL tile or top (e.g. tile=build/signoff/mlse_tile)")
-    parser.add_argument("--macro-limits", help="limits file whose [power.macro_mw] sign-off added to the SRAMs")
+    parser.add_argument("--macro-limits", nargs="+", help="limits and configuration files whose [power.macro_mw] sign-off added to the SRAMs")
     parser.add_argument("--out", help="reStructuredText file, written when every check passes")
     parser.add_argument("--selftest", metavar="WORK", help="run broken copies of the first run in WORK")
     args = parser.parse_args()

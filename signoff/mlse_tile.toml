@@ -50,3 +50,9 @@ model = ["tb/models/fakeram7_64x28.sv"]
 # (each tile counts with this figure in the top's power)
 [[goal]]
 figure = "power_mw"
+
+# Power and drop on the steady part of the workload's burst, the window of
+# signoff/mlse_top.toml (derived there from the bench's cycle trace)
+[power]
+from_ns = 695.113
+to_ns = 3794.927

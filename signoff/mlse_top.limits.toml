@@ -11,10 +11,9 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 # Static drop assumes 3.0 mW per 256x64, 2.0 mW per 256x32 and 0.5 mW for the 64x28.
-# Their Liberty already gives each about 2.7 mW at 948.66 MHz, so only the 256x64
-# needs an addition; the other two are analysed above the assumed figure.
-[power.macro_mw]
-fakeram_256x64 = 0.3
+# A macro's Liberty power depends on how often its clock runs, so the project's
+# configuration sets [power.macro_mw] for each of the three macros: the addition
+# that brings every instance to at least its assumed figure on the power workload.
 
 [[timing.clock]]
 name = "clk"
