@@ -150,20 +150,27 @@ M8 and M9 straps          1.6 um wide, 1.6 um apart, 10.8 um pitch,        top-r
                           2.0 um offset
 bumps                     16 um pads, 50 um pitch a rail, VSS half a       top-r4
                           pitch east of VDD, 22 columns of both rails in
-                          turn by 5 rows, first VDD bump at (10.74, 9.62)
-power                     214.4 mW, workload at TT                         release-1.0
-current a rail            about 306 mA at 0.7 V                            release-1.0
+                          turn by 5 rows, first VDD bump at (13.44, 8.54)  top-f1
+power, full load at TT    209.5 mW, release 1.2 on the power window        win-p12
+power, whole workload     70.5 mW, release 1.2, mostly idle                rel-1.2
+current a rail            about 299 mA at 0.7 V, full load                 win-p12
 static drop, each rail    3% in all, 2.5% in the top and 0.5% in the tile  design plan
 SRAM power assumed        3.0 mW per 256x64, 2.0 mW per 256x32, 0.5 mW     sign-off limits
                           for the 64x28
 ========================  ===============================================  ===============
 
 The bump pattern is that of ``flow/top/bump_sources.tcl`` on the floorplan
-of top-r4, and the top's sign-off configuration feeds its drop analysis from
-the same points. The power and current are those of release 1.0's top
-(run release-1.0), an estimate since the SRAMs have typical views only. The SRAMs' Liberty already gives each about 2.7 mW at this clock,
-so sign-off adds 0.3 mW to each 256x64 and takes the other two at their
-Liberty power (the top's sign-off limits).
+of top-f1, and the top's sign-off configuration feeds its drop analysis from
+the same points. The block takes every fourth segment of its lane without a
+pause, so chip integration should budget the full-load figure. It is
+measured on the power window of the workload run, 695.113 to 3,794.927 ns
+(2,941 cycles of ``clk``), where a sample enters and a decision leaves in
+every cycle; the whole run keeps samples on the ports in 12.2% of its
+cycles. Both figures are estimates, since the SRAMs have typical views
+only. The SRAMs' Liberty power follows how often their gated clocks run,
+and the top's sign-off configuration adds to each macro what brings it to
+at least the assumed figure on the window: 0.28 mW to each 256x64, nothing
+to the others, whose Liberty power is above it.
 
 Port budgets
 ============

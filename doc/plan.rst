@@ -752,10 +752,13 @@ Floorplan
 
 The tile is the only hardened partition. Its outline follows from its
 synthesized cell area at the starting utilization of 58%, with the width 1.11
-times the height. The tile synthesized at depth 12 has 5,616.8 um2 of cells
-(record Cell counts and the survivor depth), which gives a core of 103.68 x
+times the height. The tile synthesized at depth 12 had 5,616.8 um2 of cells
+(record Cell counts and the survivor depth), which gave a core of 103.68 x
 93.96 um on the row and site grid and a die of 105.84 x 96.12 um, about the
-area of the square 101.52 um die of tile-p3 to tile-s3. We make the tile
+area of the square 101.52 um die of tile-p3 to tile-s3. With one copy of the
+add-compare-select's path metrics (run record RTL freeze, Power changes at
+the operating point) it has 5,465.1 um2, a core of 101.52 x 92.88 um and a
+die of 103.68 x 95.04 um (tile-f1). We make the tile
 wider than tall so that the top comes near 2.5:1. Every tile run from
 tile-r2 on has this outline. The tile routes on M1 to M6. Its pins keep to
 their edges: ``feed_*`` on the west, ``dec_*`` on the east, and ``tbl_*``,
@@ -772,14 +775,15 @@ engine's branch metrics lie on the west side and its add-compare-select on
 the east side near the decision pins, with the statistics file in two patches
 near the middle of the core.
 
-The top is a rectangle of about 561 x 219 um, near 2.56:1. With end columns
+The top is a rectangle of about 552 x 217 um, near 2.54:1. With end columns
 of 57.024 um at the west and 50.328 um at the east, margins of 8.64 um and
-channels of 9.936 and 9.72 um, it is 57.024 + 4 x 105.84 + 3 x 9.936 +
-50.328 = 560.52 um wide and 2 x 8.64 + 2 x 96.12 + 9.72 = 219.24 um high. The
+channels of 9.936 and 9.72 um, it is 57.024 + 4 x 103.68 + 3 x 9.936 +
+50.328 = 551.88 um wide and 2 x 8.64 + 2 x 95.04 + 9.72 = 217.08 um high
+(560.52 x 219.24 um with the tile of release 1.2). The
 east column holds the output and adaptation logic beside the output banks,
 and at 36.288 um (until top-a11) global routing could only clear it by
-sending its local nets round the fourth column. The top's 122,888 um2 and
-the tile's 10,173 um2 are within the die-area limits of 123,000 um2 and
+sending its local nets round the fourth column. The top's 119,801 um2 and
+the tile's 9,854 um2 are within the die-area limits of 123,000 um2 and
 10,400 um2. The tiles sit in two rows of four, with channels
 of at most 10 um between them. The bottom row is placed R0 and the top row
 MX, so every tile's north edge faces the channel between the rows, and its

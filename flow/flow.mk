@@ -37,7 +37,7 @@ TILE_PLACE_INPUTS = $(TILE_COMMON_INPUTS) $(FLOW_DIR)/tile/post_global_place.tcl
     $(FLOW_DIR)/common/scan.tcl $(FLOW_DIR)/tile/post_detail_place.tcl
 TILE_LATE_INPUTS = $(TILE_COMMON_INPUTS) $(TILE_ROUTE_CONFIG) $(FLOW_DIR)/common/set_rc.tcl
 TILE_CTS_INPUTS = $(TILE_LATE_INPUTS) $(FLOW_DIR)/common/post_cts.tcl $(FLOW_DIR)/tile/gated_trees.tcl
-TILE_ROUTE_INPUTS = $(TILE_LATE_INPUTS) $(FLOW_DIR)/common/recover_power.tcl
+TILE_ROUTE_INPUTS = $(TILE_LATE_INPUTS) $(FLOW_DIR)/common/recover_power.tcl $(FLOW_DIR)/common/half_drive.tcl
 TILE_FINAL_INPUTS = $(TILE_LATE_INPUTS)
 TILE_PICTURE_INPUTS = $(FLOW_DIR)/common/picture.sh $(FLOW_DIR)/common/picture.py \
     $(FLOW_DIR)/common/write_def.tcl

@@ -53,11 +53,12 @@ TOP_FLOORPLAN_INPUTS = $(TOP_COMMON_INPUTS) $(TOP_VIEW_FILES) $(TOP_FLOW_DIR)/to
     $(addprefix $(TOP_FLOW_DIR)/top/, geometry.tcl outline.tcl pins.tcl \
     post_floorplan.tcl macros.tcl blockages.tcl pdn.tcl) $(TOP_FLOW_DIR)/common/scan.tcl
 TOP_PLACE_INPUTS = $(TOP_COMMON_INPUTS) $(addprefix $(TOP_FLOW_DIR)/top/, \
-    pre_global_place.tcl post_global_place.tcl geometry.tcl scan_enable.tcl relays.tcl) \
+    pre_global_place.tcl post_global_place.tcl geometry.tcl scan_enable.tcl relays.tcl gated_sinks.tcl) \
     $(TOP_FLOW_DIR)/common/scan.tcl
 TOP_CTS_INPUTS = $(TOP_COMMON_INPUTS) $(addprefix $(TOP_FLOW_DIR)/top/, \
     config_cts.mk pre_cts.tcl post_cts.tcl clock_sinks.tcl clock_tree.tcl geometry.tcl clone_names.tcl \
-    trial_route_repair.tcl config_route.mk pre_global_route.tcl detour_buffers.tcl detour_plan.py)
+    trial_route_repair.tcl config_route.mk pre_global_route.tcl detour_buffers.tcl detour_plan.py) \
+    $(TOP_FLOW_DIR)/common/half_drive.tcl
 TOP_ROUTE_INPUTS = $(TOP_COMMON_INPUTS) $(addprefix $(TOP_FLOW_DIR)/top/, config_route.mk \
     pre_global_route.tcl route_fix.tcl)
 TOP_FINAL_INPUTS = $(TOP_COMMON_INPUTS) $(TILE_VIEW_GDS) $(addprefix $(TOP_FLOW_DIR)/top/, config_final.mk eco_vt.tcl)
@@ -182,15 +183,17 @@ top-targets: $(TOP_RESULTS)/3_place.odb
 	    $(TOP_OPENROAD) $(TOP_FLOW_DIR)/top/write_targets.tcl
 
 # Supply feed points for sign-off's drop analysis, from the floorplan's M9
-# straps, spliced into signoff/mlse_top.toml after its [power] line
+# straps, spliced into signoff/mlse_top.toml in place of its sources.VDD and
+# sources.VSS arrays; the other keys of [power] stay as they are
 .PHONY: top-bumps
 top-bumps: $(TOP_RESULTS)/2_floorplan.odb
 	BUMP_ODB=$< BUMP_OUT=$(TOP_WORK)/bump_sources.toml \
 	    $(TOP_OPENROAD) $(TOP_FLOW_DIR)/top/bump_sources.tcl > $(TOP_WORK)/bump_sources.log 2>&1 \
 	    || { tail -20 $(TOP_WORK)/bump_sources.log; exit 1; }
 	$(PYTHON_EXE) -c 'import sys; toml, rows = sys.argv[1:]; text = open(toml).read(); \
-	    head = text[:text.index("\n[power]\n") + len("\n[power]\n")]; \
-	    open(toml, "w").write(head + "".join(l for l in open(rows) if not l.startswith("#")))' \
+	    start = text.index("\nsources.VDD = [\n") + 1; \
+	    end = text.index("\n]\n", text.index("\nsources.VSS = [\n")) + 3; \
+	    open(toml, "w").write(text[:start] + "".join(l for l in open(rows) if not l.startswith("#")) + text[end:])' \
 	    $(TOP_PROJECT_ROOT)/signoff/mlse_top.toml $(TOP_WORK)/bump_sources.toml
 	grep -c '"M9"' $(TOP_PROJECT_ROOT)/signoff/mlse_top.toml
 

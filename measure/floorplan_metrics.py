@@ -12,8 +12,8 @@ sys.path.insert(0, os.path.join(ROOT, "flow"))
 from check_floorplan import LEVELS  # noqa: E402
 
 # Die sizes that the plan gives (section Floorplan), reported beside the databases' and not judged
-PLAN_TILE_DIE_UM = (105.84, 96.12)
-PLAN_TOP_DIE_UM = (560.52, 219.24)
+PLAN_TILE_DIE_UM = (103.68, 95.04)
+PLAN_TOP_DIE_UM = (551.88, 217.08)
 
 # The outline target of the top, width over height
 TOP_ASPECT = (2.4, 2.6)

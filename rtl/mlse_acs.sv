@@ -2,13 +2,15 @@
 // We do not wait for the candidate sums: each of a state's six pairwise
 // compares takes bit 11 of pm[q] - pm[p] + bm[q][c] - bm[p][c] from two
 // carry-save levels and one carry chain, in parallel with the sums. The clear
-// at symbol 0 sits at the end of the logic, and the path-metric register is
-// kept in COPIES + 1 copies (one per state and one for the outputs) to split
-// the loop's fanout.
+// at symbol 0 sits at the end of the logic. The path-metric register may be
+// kept in COPIES copies to split the loop's fanout: state c reads copy
+// c % COPIES and the outputs read the last one. One copy is the default: at
+// full load the four extra copies of release 1.2 (COPIES = 5) clocked 192
+// flops an engine in every cycle (runs/rtl_freeze.rst gives the figures).
 module mlse_acs
   import mlse_pkg::*;
 #(
-  parameter int COPIES = 4
+  parameter int COPIES = 1
 ) (
   input  logic                             clk,
   input  logic                             clear,
@@ -21,7 +23,7 @@ module mlse_acs
   localparam logic [11:0] PAIR_P = {2'd2, 2'd1, 2'd1, 2'd0, 2'd0, 2'd0};
   localparam logic [11:0] PAIR_Q = {2'd3, 2'd3, 2'd2, 2'd3, 2'd2, 2'd1};
 
-  logic [COPIES:0][3:0][METRIC_BITS-1:0]   pm_q;
+  logic [COPIES-1:0][3:0][METRIC_BITS-1:0] pm_q;
   logic [3:0][3:0][METRIC_BITS-1:0]        cand;
   logic [3:0][5:0]                         less;
   logic [3:0][3:0]                         sel;
@@ -85,8 +87,8 @@ module mlse_acs
     assign dec_next[c] = {sel[c][2] | sel[c][3], sel[c][1] | sel[c][3]};
   end
 
-  // keep: the copies must not be merged back into one register
-  for (genvar k = 0; k <= COPIES; k++) begin : g_copy
+  // keep: copies must not be merged back into one register
+  for (genvar k = 0; k < COPIES; k++) begin : g_copy
     (* keep *) always_ff @(posedge clk) begin
       pm_q[k] <= pm_next;
     end
@@ -96,6 +98,6 @@ module mlse_acs
     dec <= dec_next;
   end
 
-  assign pm = pm_q[COPIES];
+  assign pm = pm_q[COPIES-1];
 
 endmodule

@@ -129,3 +129,26 @@ the tile's ``rst_n_q`` held at 1 in ``feed_load_q``'s reset branch and
 engine 0's ``rst`` held at 0 in ``rst || first5_q`` of engine 1's
 ``pc_q``, the same four as in tile-sw4 and tile-sw5. The last two are
 not gate mutants and are not tried against the own check.
+
+Power changes at the operating point
+------------------------------------
+
+Release 1.2's breakdown on the power window (run record Power breakdown,
+section Release 1.2 on the power window) is the reason for this change.
+
+=========================================================  ==================================================
+change                                                     reason
+=========================================================  ==================================================
+the add-compare-select keeps its path-metric register in   win-t12: the five copies of release 1.2 are 240
+one copy (``COPIES`` = 1 in ``rtl/mlse_acs.sv``), read by  flops an engine, 0.58 mW at full load, of which
+the four states and the outputs                            0.26 mW in their clock pins; the loop had 114 ps
+                                                           of setup slack at SS in rel-1.2's routed tile
+=========================================================  ==================================================
+
+On the new RTL, ``signoff run --only lock,design,bench,coverage,mutants``
+passed at both levels (runs mut-t13 and mut-p13): every bench run, coverage,
+and the mutants at release 1.2's bars, 28 of 30 and 18 of 20 in the tile,
+29 of 30 and 19 of 20 in the top. The survivors are release 1.2's: the
+tile's ``rst_n_q`` in ``feed_load_q``'s reset branch, ``ent1_q[148]``,
+engine 0's ``rst`` in engine 1's ``pc_q`` and ``active_q[5]``; the top's
+inverted start compare and ``mark`` in ``hold_y_q``'s load.

@@ -47,6 +47,31 @@ report_worst_slack -min
 global_route -start_incremental
 set_clock_uncertainty -setup [expr {$setup_uncertainty + $margin}] [get_clocks clk]
 repair_timing -recover_power $percent -verbose
+
+# Half-drive twins (half_drive.tcl), then setup repair at the same margin.
+# The hold buffers stay as they are in both setup repairs: on the input
+# ports the window between setup and hold is narrow, and in tile-f1 the
+# setup repairs after the swap sized feed_data[28]'s two hold buffers up to
+# BUFx3 and BUFx12f, for a hold miss of 27 ps at FF after routing that the
+# hold repair on the global route's estimate did not see.
+proc mlse_hold_buffers_fixed {fixed} {
+    set cells [get_cells -quiet hold*]
+    if {![llength $cells]} {
+        return
+    }
+    if {$fixed} {
+        set_dont_touch $cells
+    } else {
+        unset_dont_touch $cells
+    }
+}
+if {[info exists ::env(MLSE_HALF_DRIVE_SLACK)]} {
+    source [file join [file dirname [info script]] half_drive.tcl]
+    mlse_half_drive $::env(MLSE_HALF_DRIVE_SLACK)
+    mlse_hold_buffers_fixed 1
+    repair_timing -setup -verbose
+    mlse_hold_buffers_fixed 0
+}
 set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
 detailed_placement
 global_route -end_incremental
@@ -62,6 +87,14 @@ report_worst_slack -min
 # slew under the limit (with none, tile-sw4 had two pins at 320.1 ps).
 # Then hold with the flow's margin, as the stage before did
 global_route -start_incremental
+if {[info exists ::env(MLSE_HALF_DRIVE_SLACK)]} {
+    # setup again on the routes of the swapped cells' nets
+    mlse_hold_buffers_fixed 1
+    set_clock_uncertainty -setup [expr {$setup_uncertainty + $margin}] [get_clocks clk]
+    repair_timing -setup -verbose
+    set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
+    mlse_hold_buffers_fixed 0
+}
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement

@@ -21,6 +21,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_AS
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/recover_power.tcl
 export MLSE_RECOVER_MARGIN = 15
 export MLSE_RECOVER_PERCENT = 100
+# Half-drive twins for every cell that keeps positive setup slack beyond the
+# margin (half_drive.tcl). On rel-1.2's tile at global route this swapped
+# 16,428 cells, setup repair then sized 58 back up, and the tile drew 1.8 mW
+# less at full load (22.39 to 20.59 mW at TT on placement parasitics, run
+# power-e3).
+export MLSE_HALF_DRIVE_SLACK = 0
 
 # Gated clock trees brought to the ungated registers' latency after the tree
 export MLSE_GATED_TREES_TCL = $(FLOW_TILE)/gated_trees.tcl

@@ -108,7 +108,14 @@ proc top_centroid {names} {
 # Early leaves
 # A leaf more than tolerance ps ahead of the flops' mean gets delay buffers
 # between its driver and its flops: one first, to learn what a buffer gives
-# on that leaf, then as many more as the rest of its lead asks for.
+# on that leaf, then as many more as the rest of its lead asks for. The
+# first buffer stays only where it takes at least half the tolerance off the
+# leaf's distance from the mean. A buffer gives 34 to 42 ps, so on a leaf
+# barely past the tolerance it moved the flops from early to about as late:
+# in release 1.2 (top-w7c, rel-1.2) it took clknet_leaf_66_clk_regs from
+# 407.2 to 443.6 ps against a mean of 427.7, and that leaf launches the east
+# arm relay's path to u_output_buffer/record[11], whose capture leaf it
+# then followed by 88 ps (the path was -5.2 ps before the ECO).
 proc top_balance_leaves {cell tolerance macro_cell} {
     set leaves [top_leaf_groups]
     lassign [top_flop_mean $leaves] target count
@@ -122,6 +129,8 @@ proc top_balance_leaves {cell tolerance macro_cell} {
         }
     }
     set index 0
+    set removed 0
+    set ::top_leaf_buffers {}
     foreach round {first rest} {
         set inserted {}
         dict for {net entry} $early {
@@ -151,6 +160,9 @@ proc top_balance_leaves {cell tolerance macro_cell} {
                     -buffer_name clk_leaf_delay_$index -net_name clk_leaf_delay_net_$index
                 incr index
                 set driven [get_nets -of_objects [get_pins [lindex $names 0]/CLK]]
+                # the buffer's name carries a suffix of the resizer's, so it
+                # is found as the driver of the flops' new net
+                dict lappend ::top_leaf_buffers $net [top_net_driver [sta::sta_to_db_net $driven]]
             }
             dict lappend inserted $net [list $mean $names $count]
         }
@@ -166,14 +178,56 @@ proc top_balance_leaves {cell tolerance macro_cell} {
             if {$round eq "first"} {
                 dict set ::top_leaf_gain $net [expr {$after - $before}]
                 dict set early $net [list $after $names]
+                if {abs($after - $target) > abs($before - $target) - $tolerance / 2.0} {
+                    foreach buffer [dict get $::top_leaf_buffers $net] {
+                        top_remove_leaf_buffer $buffer
+                    }
+                    dict unset early $net
+                    incr removed
+                    utl::info FLW 1117 [format "Leaf %s (%d flops): %.1f ps with a delay buffer against %.1f\
+                        without it and a mean of %.1f, buffer taken out" $net [llength $names] $after $before $target]
+                    continue
+                }
             }
             utl::info FLW 1103 [format "Leaf %s (%d flops): %.1f -> %.1f ps, %d buffers" \
                 $net [llength $names] $before $after $count]
         }
+        if {$round eq "first" && $removed} {
+            estimate_parasitics -placement
+            top_update_timing
+        }
     }
     lassign [top_flop_mean [top_leaf_groups]] mean count
-    utl::info FLW 1104 [format "Flops on clk: mean late latency %.1f ps after leaf balancing, %d delay buffers" $mean $index]
+    utl::info FLW 1104 [format "Flops on clk: mean late latency %.1f ps after leaf balancing, %d delay buffers,\
+        %d leaves left without one" $mean [expr {$index - $removed}] $removed]
     return $mean
+}
+
+proc top_net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getInst] getName]
+        }
+    }
+    utl::error FLW 1119 "Net [$net getName] has no driver"
+}
+
+# Takes one delay buffer out again: its loads go back onto its input net.
+proc top_remove_leaf_buffer {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        utl::error FLW 1118 "Delay buffer $name not found"
+    }
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $in_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
 }
 
 # Flops on the tree's inner nets

@@ -30,6 +30,9 @@ export ROUTE_HOLD_SLACK_MARGIN = 25
 # (trial_route_repair.tcl): setup in ps, and hold uncertainty in ps added to
 # the ring clock's 400 ps in func
 export TOP_TRIAL_SETUP_MARGIN = 90
+# Half-drive twins after the trial repair for every cell with positive setup
+# slack beyond that margin (half_drive.tcl)
+export TOP_HALF_DRIVE_SLACK = 0
 export TOP_TRIAL_RING_HOLD_EXTRA = 40
 # and slew margin in percent of the limit. On top-s10's extraction, 272 pins
 # were over the 256 ps that a 20% margin repairs to, the worst at 379 ps

@@ -3,6 +3,10 @@ source [file join [file dirname [info script]] relays.tcl]
 top_place_relays
 top_place_joins
 
+# Flops behind a clock gate beside their gate (gated_sinks.tcl)
+source [file join [file dirname [info script]] gated_sinks.tcl]
+top_keep_gated_sinks $::env(TOP_GATED_SINK_UM)
+
 # Scan stitch by location: three chains on clk, one on ring_clk
 source [file join [file dirname [info script]] .. common scan.tcl]
 stitch_scan_chains -chains {

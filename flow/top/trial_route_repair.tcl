@@ -129,6 +129,25 @@ proc top_route_trial_and_repair {} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
         -max_buffer_percent 10 -skip_gate_cloning -verbose
 
+    # Power recovery and half-drive twins (half_drive.tcl) at the same setup
+    # margin, which recovery takes only from the clock's uncertainty, then
+    # slew and load again for the smaller cells. On rel-1.2's clock tree
+    # database this took 0.58 mW off the top's own cells at full load.
+    set sdc_in [open $::env(MLSE_SDC_FILE)]
+    set sdc_text [read $sdc_in]
+    close $sdc_in
+    if {![regexp {set_clock_uncertainty\s+-setup\s+([0-9.]+)\s+\[get_clocks clk\]} $sdc_text -> clk_setup]} {
+        utl::error FLW 1163 "No setup uncertainty of clk found in $::env(MLSE_SDC_FILE)"
+    }
+    set_clock_uncertainty -setup [expr {$clk_setup + $setup_margin}] [get_clocks clk]
+    repair_timing -recover_power 100 -verbose
+    source [file join $::top_trial_dir .. common half_drive.tcl]
+    mlse_half_drive $::env(TOP_HALF_DRIVE_SLACK)
+    repair_timing -setup -repair_tns 100 -max_buffer_percent 10 -skip_gate_cloning -verbose
+    top_route_constraint_mode func
+    repair_design -slew_margin $slew_margin -cap_margin $::env(CAP_MARGIN) -verbose
+    top_route_report "After power recovery, func"
+
     # Hold, with extra hold uncertainty on the ring clock for this repair
     # only: the ring inputs' hold-buffer chains came out 30 ps faster at
     # sign-off than on the trial route's parasitics (+18.4 ps there, -11.6 ps
