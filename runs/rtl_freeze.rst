@@ -152,3 +152,8 @@ and the mutants at release 1.2's bars, 28 of 30 and 18 of 20 in the tile,
 tile's ``rst_n_q`` in ``feed_load_q``'s reset branch, ``ent1_q[148]``,
 engine 0's ``rst`` in engine 1's ``pc_q`` and ``active_q[5]``; the top's
 inverted start compare and ``mark`` in ``hold_y_q``'s load.
+
+In tile-f1 the loop closes in one cycle at SS with +38.1 ps in engine 0
+and +54.9 ps in engine 1 (``make tile-acs-report`` on tile-f1's routed
+tile and sign-off run), against +140.5 and +146.5 ps with five copies in
+rel-1.2.

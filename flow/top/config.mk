@@ -89,9 +89,10 @@ export GPL_KEEP_OVERFLOW = 0
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_TOP)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_TOP)/post_global_place.tcl
 # A flop behind a clock gate farther than this from its gate (Manhattan, um)
-# is moved beside it after global placement (gated_sinks.tcl). In release
-# 1.2's placement the adaptation unit's broadcast gate had one flop 306 um
-# away and the next farthest at 102 um; the other 22 were within 90 um.
+# is moved beside it after global placement (gated_sinks.tcl). On release
+# 1.2's global placement the step moves tbl_entry[4] (304.4 um from the
+# adaptation unit's broadcast gate) and tbl_index[4] (105.5 um); the gate's
+# other 22 flops are within 100 um.
 export TOP_GATED_SINK_UM = 100
 
 # Clock tree and repair, in a file of its own so that a change there reruns

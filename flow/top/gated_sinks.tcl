@@ -4,9 +4,10 @@
 # the top's clock gates can then land far from the gate and from the gate's
 # other flops: in release 1.2's placement (rel-1.2, 3_place.odb)
 # u_adaptation/tbl_entry[4], one of the 24 flops of the adaptation unit's
-# broadcast gate, stood at (361, 213) um, about 160 um west of the gate at
-# (524, 70) and of the other 23. The tree builder then clones the gate for
-# that flop (clone_1_u_adaptation/u_broadcast_gate/u_icg/u_cell, on a net of
+# broadcast gate, stood at (361, 213) um, about 160 um west and 140 um
+# north of the gate at (524, 70) and of the other 23. The tree builder then
+# clones the gate for that flop
+# (clone_1_u_adaptation/u_broadcast_gate/u_icg/u_cell, on a net of
 # one sink that it does not build a tree for), and whatever drives such a net
 # afterwards is a leaf delay or repair buffer over a long clock wire: top-sw6
 # failed sign-off's clock check on a repair buffer there that drove three
