@@ -15,6 +15,35 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+
+# M7 pairs in the column channels
+# The 10.8 um pitch runs from the core's edge, so where the tile columns
+# fall with the tile's size decides whether a channel gets an M7 pair. With
+# the 103.68 um tile (top-f1) the VDD straps beside the channel between
+# tiles 5 and 6 fell on the tiles' edges, the channel's M6 straps met them
+# over 16 nm (PDN-0110), and the channel's cells saw 4.4% of drop on VDD.
+# Each column channel therefore gets a pair of its own, centred in it.
+set block [ord::get_db_block]
+set columns {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "mlse_tile" || [$inst getOrient] ne "R0"} continue
+    set box [$inst getBBox]
+    lappend columns [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+}
+set columns [lsort -real -index 0 $columns]
+if {[llength $columns] < 2} {
+    utl::error FLW 944 "Found [llength $columns] tile columns for the channel straps"
+}
+set core_x [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set centres {}
+foreach west [lrange $columns 0 end-1] east [lrange $columns 1 end] {
+    lappend centres [expr {([lindex $west 1] + [lindex $east 0]) / 2.0}]
+}
+set channel_pitch [expr {[lindex $centres 1] - [lindex $centres 0]}]
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch $channel_pitch \
+    -offset [expr {[lindex $centres 0] - 0.544 - $core_x}] -number_of_straps [llength $centres]
+utl::info FLW 945 [format "M7 pairs in %d column channels, centred at %s um" [llength $centres] \
+    [join [lmap centre $centres {format %.3f $centre}] ", "]]
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
 
