@@ -668,6 +668,14 @@ synchronizer: a request that meets a core in reset,
 or whose transfer is open when the core reset arrives, is answered with an
 error reply, and the handshake returns to idle.
 
+Each domain's reset reaches the other domain's handshake logic as data, so
+it crosses through a plain two-flop synchronizer that asserts as well as
+releases on the receiving clock, and every flip-flop there sees the same
+value at the same edge. The ring node therefore sees the core reset, and the
+register block the ring reset, from the second rising edge of its own clock
+after the pin falls (the third if the pin falls within the first edge's
+setup time).
+
 **Ring reset.** The node leaves ring reset at the second rising edge of
 ``ring_clk`` after ``ring_rst_n`` rises. In ring reset the node passes nothing and drops its reply and
 its open transfer. The core side sees the ring reset through a synchronizer

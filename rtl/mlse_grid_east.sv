@@ -17,6 +17,7 @@ module mlse_grid_east (
   output logic        armed,
   output logic        draining,
   output logic        slot_boundary,
+  output logic        slot_step,
   output logic [15:0] drop_count
 );
 
@@ -25,7 +26,6 @@ module mlse_grid_east (
   logic rearm_q;
   logic rearm_west_n;
   logic live;
-  logic stay_live;
   logic unarmed_next;
   logic rearm_ready;
 
@@ -61,11 +61,13 @@ module mlse_grid_east (
     .arm_event     (arm_event),
     .draining      (draining),
     .slot_boundary (slot_boundary),
-    .stay_live     (stay_live),
+    .stay_live     (slot_step),
     .unarmed_next  (unarmed_next),
     .rearm_ready   (rearm_ready)
   );
 
+  // The slot counter steps at a boundary only while the grid stays live:
+  // not while unarmed, and not at the boundary that ends a drain.
   assign armed = live;
 
   // drop counter

@@ -15,6 +15,7 @@ module mlse_ring (
   input  logic        slot_boundary,
   input  logic [15:0] slot_number,
   input  logic        armed,
+  input  logic        slot_step,
   input  logic        draining,
   input  logic        load_done,
   input  logic [15:0] drop_count,
@@ -51,18 +52,28 @@ module mlse_ring (
     .reset_n       (ring_reset_synced)
   );
 
+  // Each side's reset reaches the other side's logic as data, in the node's
+  // take, refuse, state and held reply and in the register block's serve and
+  // handshake, where it resets only some of the flops that it steers. So it
+  // crosses through a plain two-flop synchronizer, which asserts as well as
+  // releases on the receiving clock: every flop that samples it sees the same
+  // value at the same edge. Each copy reads as a reset while its own side is
+  // in reset.
+
   // core reset in the ring domain
-  mlse_reset_sync core_reset_ring_sync (
-    .clk           (ring_clk),
-    .async_reset_n (rst_n),
-    .reset_n       (core_reset_ring_synced)
+  mlse_sync core_reset_ring_sync (
+    .clk      (ring_clk),
+    .reset_n  (ring_reset_n),
+    .data_in  (rst_n),
+    .data_out (core_reset_ring_synced)
   );
 
   // ring reset in the core domain
-  mlse_reset_sync ring_reset_core_sync (
-    .clk           (clk),
-    .async_reset_n (ring_rst_n),
-    .reset_n       (ring_reset_core_synced)
+  mlse_sync ring_reset_core_sync (
+    .clk      (clk),
+    .reset_n  (core_rst_n),
+    .data_in  (ring_rst_n),
+    .data_out (ring_reset_core_synced)
   );
 
   // In test mode the resets come straight from their pins, so the tester
@@ -105,6 +116,7 @@ module mlse_ring (
     .slot_boundary    (slot_boundary),
     .slot_number      (slot_number),
     .armed            (armed),
+    .slot_step        (slot_step),
     .draining         (draining),
     .load_done        (load_done),
     .drop_count       (drop_count),

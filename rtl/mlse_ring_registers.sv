@@ -18,6 +18,7 @@ module mlse_ring_registers (
   input  logic        slot_boundary,
   input  logic [15:0] slot_number,
   input  logic        armed,
+  input  logic        slot_step,
   input  logic        draining,
   input  logic        load_done,
   input  logic [15:0] drop_count,
@@ -233,9 +234,11 @@ module mlse_ring_registers (
     end
   end
 
-  // While the grid is unarmed the slot counter holds, and no slot starts at
-  // the boundary, so the change is recorded against the held count.
-  assign next_slot = armed ? slot_number + 16'd1 : slot_number;
+  // The change is recorded against the slot that starts at the boundary.
+  // The slot counter steps there only if the grid stays live; while the
+  // grid is unarmed, and at the boundary that ends a drain, it holds, no
+  // slot starts, and the held count is recorded.
+  assign next_slot = slot_step ? slot_number + 16'd1 : slot_number;
 
   // effective settings
   always_ff @(posedge clk) begin

@@ -61,6 +61,7 @@ module mlse_top
   logic [15:0]                  east_slot;
   logic                         east_arm_event;
   logic                         east_armed;
+  logic                         east_slot_step;
   logic                         east_draining;
   logic                         east_slot_boundary;
   logic [15:0]                  drop_count;
@@ -219,6 +220,7 @@ module mlse_top
     .armed         (east_armed),
     .draining      (east_draining),
     .slot_boundary (east_slot_boundary),
+    .slot_step     (east_slot_step),
     .drop_count    (drop_count)
   );
 
@@ -628,6 +630,7 @@ module mlse_top
     .slot_boundary    (east_slot_boundary),
     .slot_number      (east_slot),
     .armed            (east_armed),
+    .slot_step        (east_slot_step),
     .draining         (east_draining),
     .load_done        (load_done),
     .drop_count       (drop_count),

@@ -1526,11 +1526,11 @@ module mlse_tb;
              burst, ring.latency_min, ring.latency_max);
   endtask
 
-  // A request that the node addresses in the first ring edge after rst_n falls meets a core
-  // in reset, because the ring side's view of the core reset asserts at once. It is refused
-  // without a handshake, so its error reply leaves in the first free cycle, three ring cycles
-  // after the request entered. The fall is placed early and late in the ring cycle before
-  // that edge.
+  // A request that the node addresses in the first ring edge after rst_n falls is taken,
+  // because the ring side sees the core reset through a two-flop synchronizer, from the
+  // second edge after the fall. The open transfer then turns into an error reply, which
+  // leaves five ring cycles after the request entered. The fall is placed early and late in
+  // the ring cycle before that edge.
   task automatic check_request_at_core_reset();
     real fall_after_edge[2] = '{0.5, 16.0};
     logic [45:0] reply;
@@ -1550,9 +1550,9 @@ module mlse_tb;
       ring.wait_packet(sent + 10, got);
       if (!got) fail("no reply to a request addressed right after the fall of rst_n");
       ring.pop(reply, at);
-      if (reply != {4'd0, KindError, AddrId, 32'd0} || at != sent + 3)
+      if (reply != {4'd0, KindError, AddrId, 32'd0} || at != sent + 5)
         fail($sformatf("request addressed just after rst_n fell: %s in ring cycle %0d, expected an error reply in cycle %0d",
-                       ring.show(reply), at, sent + 3));
+                       ring.show(reply), at, sent + 5));
 
       if ($realtime < fall + ResetNs) #(fall + ResetNs - $realtime);
       rst_n = 1'b1;
@@ -1982,6 +1982,8 @@ module mlse_tb;
         steps.push_back('{StepReadback, "", 0, SideNone});
         steps.push_back('{StepReset, "", 0, SideNone});
         steps.push_back('{StepOwn, "re-arm sweep", 0, SideRearmSweep});
+        steps.push_back('{StepCase, "drain_change", 0, SideNone});
+        steps.push_back('{StepReadbackWritten, "", 0, SideNone});
       end
       // only with the bound checks, which deposit +drop_start into the drop counter
       "drop_count": begin
