@@ -64,7 +64,7 @@ clock         ``func``  ``shift``  uncertainty       pin    reaches
 
 The two clocks are asynchronous. Every path between them goes through the
 ring's four-phase handshake or a reset synchronizer and is bounded to one
-``clk`` period without a hold check, so the chip needs no relation between
+``clk`` period (two for the request's held fields) without a hold check, so the chip needs no relation between
 them. The 400 ps on ``ring_clk`` allow for its source in another block. In
 ``shift`` the tester drives both clocks at 10 ns with the core clock's
 margins. One tree on ``clk`` reaches the top's registers, the SRAMs and the
@@ -195,7 +195,7 @@ ports                               input delay     output delay  load     clock
 
 The minimum delays are 0. Every input is timed as driven by a
 ``BUFx4_ASAP7_75t_L``. The same budgets apply in ``shift``. ``rst_n`` has
-1,054 ps from its pin to the synchronizer in ``func`` (10 ns in ``shift``)
+1,054 ps from its pin to its synchronizers in ``func`` (10 ns in ``shift``)
 and ``ring_rst_n`` 10 ns, both without a hold check. The budgets are those
 of ``constraints/mlse_top.sdc`` and the top's sign-off limits.
 

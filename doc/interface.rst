@@ -102,6 +102,10 @@ A packet is ``{hop[3:0], kind[1:0], addr[7:0], data[31:0]}`` with a valid
 bit. Kinds: 0 read, 1 write, 2 reply, 3 error reply. A reply carries the
 request's address, hop 0, and the read data (0 for a write or an error).
 
+The core makes an access in one ``clk`` cycle after the request has entered
+the node and before its reply leaves it. Which cycle is free, since the
+request crosses a synchronizer.
+
 Registers
 =========
 
@@ -175,5 +179,9 @@ request to a node whose transfer is open               discarded, no reply (the 
 reply ready while a packet passes                      the passing packet goes first; the reply waits
 sample transfer during core reset                      ignored; nothing is stored or counted
 first cycle after core reset                           a ``sample_sop`` there arms the grid
+ring requests after ``rst_n`` rises                    a request on ``ring_in_*`` at the first rising edge of
+                                                       ``ring_clk`` gets an error reply; one at the second
+                                                       edge or later is served (the third or later if
+                                                       ``rst_n`` rises within the first edge's setup time)
 first ring cycle after ring reset                      a request there is taken normally
 =====================================================  =====================================================

@@ -54,8 +54,8 @@ register holds the start, gets phase 0, and its slot gets slot number 0. The
 16-bit slot counter then counts up in every cycle with phase 0, and wraps.
 While the grid is unarmed the slot counter holds its value (0 after reset).
 Slot ``k`` belongs to engine ``k mod 16``. While the grid is unarmed, the
-phase counter runs freely from reset and nothing on the sample ports is
-stored or counted.
+phase counter runs freely, from 0 in the first cycle after the core leaves
+reset, and nothing on the sample ports is stored or counted.
 
 Each slot has a segment flag, evaluated on the grid register's output:
 
@@ -408,6 +408,14 @@ mean (200 + (4,900 - 200)/64 = 273.4 for a sample 70 away), so it is computed
 at full width and saturated to 16,383 (255.98) before the write and the
 conversion.
 
+An entry changes only when its pattern is decided, so the update cannot
+recover by itself from a long run of samples far from the four levels. After
+several hundred segments at the rails with adaptation on, the outer levels'
+entries can be left at the rails with very small variances, and clean PAM4
+is then decoded with a share of its symbols wrong for as long as adaptation
+runs. Writing the nominal entries over the ring with adaptation off, or a
+core reset, restores clean decoding.
+
 **Conversion.** From ``var_q``: if ``var_q < 64`` the shift and the two
 mantissa bits are 0. Otherwise, with ``q`` the position of the leading one of
 ``var_q`` (6 to 13), ``shift = q - 6`` and the mantissa ``u`` is
@@ -451,7 +459,11 @@ Ring writes of ``CONTROL`` and ``THRESHOLDS`` are staged in the core and take
 effect at the next slot boundary, the end of a cycle in phase 15. A write made
 in a phase-15 cycle waits for the following boundary. Every such write counts
 as a change, a write of the same value too. The boundary before slot ``S``
-is the end of ``T(S)+1``. The effective enable then applies to frames whose
+is the end of ``T(S)+1``, which is a phase-15 cycle for every slot but slot
+0 of a grid that arms in a cycle not in phase 15. Such a grid has no
+boundary before its slot 0, so a write still pending takes effect at the end
+of slot 0, slot 1 is the first slot with it, and ``CHANGE_SLOT`` records 1.
+The effective enable then applies to frames whose
 ``f0`` is in or after the new slot's first cycle, ``T(S)+2``. The effective
 thresholds pass the top's threshold register and the broadcast relay and are
 on the west tiles' ``tbl_thresh`` from ``T(S)+4``. Slot ``S`` has its
@@ -487,8 +499,9 @@ unchanged. A packet that passes the node leaves it two ``ring_clk`` cycles
 after it entered. The controller keeps one request outstanding on the whole
 ring, and every request, a write too, returns exactly one reply, of kind 2 or
 3. The node sends its reply in the first cycle in which it has no packet to
-pass on. A request that reaches the node while its own transfer is still open
-breaks that rule: it is discarded without a reply.
+pass on. A transfer is open from the node's take of the request until its reply
+leaves the node. A request that reaches the node while its own transfer is
+still open breaks that rule: it is discarded without a reply.
 
 One request and acknowledge handshake with two-flop synchronizers crosses
 each way, four-phase, and the request data and the reply data are held

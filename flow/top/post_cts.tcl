@@ -47,7 +47,7 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 4
 # Shift holds both test controls high and clocks both domains at 10 ns. Only
 # its hold is repaired here. Its setup is reported after legalization, since
 # the ring outputs carry their func hold padding into a shift budget of
-# 1.6 ns (10 ns less 8 ns outside and 400 ps of uncertainty).
+# about 1.97 ns (10 ns less 8 ns outside and 30 ps of setup uncertainty).
 top_constraint_mode shift
 estimate_parasitics -placement
 puts "Before repair, shift:"
