@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 JOBS ?= 8
 TOP_SYNTH_V = build/flow/top/results/asap7/mlse_top/base/1_2_yosys.v
 
-.PHONY: all cases model-test bench bench-tile bound-checks mutants early-tile early-top ci-function ci-tile \
+.PHONY: all cases model-test bench bench-tile bound-checks ring-unit mutants early-tile early-top ci-function ci-tile \
         ci-top ci signoff test clean
 
 all: bench tile-place top-place
@@ -29,6 +29,25 @@ bench-tile:
 # count from a deposited start), which the sign-off bench may not carry
 bound-checks:
 	JOBS=3 tb/bound_checks.sh build/tb/bound
+
+# unit bench of the ring, built fresh for every run
+RING_UNIT = build/tb/ring_unit
+RING_UNIT_FILES = rtl/mlse_sync.sv rtl/mlse_reset_sync.sv rtl/mlse_ring_node.sv rtl/mlse_ring_registers.sv \
+    rtl/mlse_ring.sv tb/unit/ring_tb.sv
+
+ring-unit:
+	rm -rf $(RING_UNIT) && mkdir -p $(RING_UNIT)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module ring_tb -j 4 \
+	    -Mdir $(RING_UNIT)/obj -o ring_tb $(RING_UNIT_FILES) > $(RING_UNIT)/build.log 2>&1 \
+	    || { echo "ring-unit: FAIL, build, see $(RING_UNIT)/build.log"; exit 1; }
+	$(RING_UNIT)/obj/ring_tb > $(RING_UNIT)/run.log 2>&1; status=$$?; \
+	grep -e FAIL -e '%Error' -e '%Fatal' $(RING_UNIT)/run.log; \
+	if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $(RING_UNIT)/run.log | tail -n 1)" = "BENCH PASS" ] \
+	    && ! grep -q -e FAIL -e '%Error' -e '%Fatal' $(RING_UNIT)/run.log; then \
+	    echo "ring-unit: PASS"; \
+	else \
+	    echo "ring-unit: FAIL, see $(RING_UNIT)/run.log"; exit 1; \
+	fi
 
 mutants:
 	$(SIGNOFF) run signoff/mlse_top.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/mlse_top.mutants
@@ -67,6 +86,7 @@ TILE_CI_ODB = build/flow/tile/results/asap7/mlse_tile/ci/3_3_place_gp.odb
 ci-function:
 	$(PYTHON) model/test_model.py
 	JOBS=3 tb/bound_checks.sh build/tb/bound
+	$(MAKE) ring-unit
 	$(MAKE) engine-gate
 	$(MAKE) power-window-trace
 	$(SIGNOFF) run signoff/mlse_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/mlse_top.ci

@@ -700,6 +700,88 @@ def run_grid_edges():
     return stimulus, requests, None
 
 
+# a setting staged for the boundary that ends a drain
+DRAIN_REARM_SLOT = 22
+DRAIN_LAST_SLOT = DRAIN_REARM_SLOT + model.DRAIN_SLOTS - 1
+DRAIN_WRITE_PHASE = 7
+DRAIN_NEW_SLOTS = 6
+DRAIN_THRESHOLDS = (-40, 3, 25)
+
+
+def made_in(first, slot, phase):
+    """Row of an exact write that the core makes in the given phase of a slot."""
+    return first + model.PHASE_ZERO + 16 * slot + phase + 1
+
+
+def drain_requests(first):
+    """Re-arm at slot S and a threshold write made in slot S+17, then the reads."""
+    unarmed = first + model.PHASE_ZERO + 16 * (DRAIN_LAST_SLOT + 1)
+    return [
+        write(made_in(first, DRAIN_REARM_SLOT - 1, DRAIN_WRITE_PHASE), model.ADDRESS_CONTROL,
+              REARM_DATA, exact=True),
+        write(made_in(first, DRAIN_LAST_SLOT, DRAIN_WRITE_PHASE), model.ADDRESS_THRESHOLDS,
+              thresholds_word(*DRAIN_THRESHOLDS), exact=True),
+        read(unarmed + 20, model.ADDRESS_STATUS),
+        read(0, model.ADDRESS_CHANGE_SLOT),
+    ]
+
+
+def run_drain_write():
+    channel = Channel(1313)
+    drained = DRAIN_LAST_SLOT + 1
+
+    # (a) segments from the first cycle after reset, stopping with the drain
+    first_stopped = FIRST_CORE_CYCLE
+    requests = drain_requests(first_stopped)
+    reset_start = access_cycles(requests, [], True)[-1] + 400
+
+    # (b) after a core reset, entries that price state 1 as the top level in context 1,
+    # which the new thresholds widen at both ends, then segments that keep the old phase
+    preload = [(model.table_index(previous, 1, 1), model.NOMINAL_MEANS[3], 16)
+               for previous in (0, 1)]
+    requests += table_preload(reset_start + FIRST_CORE_CYCLE + model.TABLE_LOAD_CYCLES, preload)
+    loaded = access_cycles(requests, [], True)[-1]
+    first_kept = max(loaded + 16,
+                     loaded + EXACT_GAP - made_in(0, DRAIN_REARM_SLOT - 1, DRAIN_WRITE_PHASE))
+    requests += drain_requests(first_kept)
+
+    stimulus = Stimulus(first_kept + 16 * (drained + DRAIN_NEW_SLOTS) + 300)
+    start_segments(stimulus, channel, first_stopped, drained)
+    stimulus.hold_reset(reset_start, RESET_CYCLES)
+    start_segments(stimulus, channel, first_kept, drained + DRAIN_NEW_SLOTS)
+
+    # Both writes must land where planned, and CHANGE_SLOT must give the held count.
+    block, outputs, replies = run_model(stimulus, requests, [], False)
+    ends = [first + model.PHASE_ZERO + 16 * drained for first in (first_stopped, first_kept)]
+    arms = [first_stopped + model.PHASE_ZERO, first_kept + model.PHASE_ZERO, ends[1]]
+    if block.arm_log != arms:
+        raise SystemExit("drain_write: arms in %s, planned %s" % (block.arm_log, arms))
+    changes = []
+    for first, end in zip((first_stopped, first_kept), ends):
+        changes += [(first + model.PHASE_ZERO + 16 * DRAIN_REARM_SLOT, DRAIN_REARM_SLOT),
+                    (end, DRAIN_LAST_SLOT)]
+    if block.change_log != changes:
+        raise SystemExit("drain_write: changes %s, planned %s" % (block.change_log, changes))
+    slots = [data for request, (_, data) in zip(requests, replies)
+             if request.address == model.ADDRESS_CHANGE_SLOT]
+    if slots != [DRAIN_LAST_SLOT, DRAIN_LAST_SLOT]:
+        raise SystemExit("drain_write: CHANGE_SLOT reads %s" % slots)
+    new_start = ends[1] - model.PHASE_ZERO
+    if (0, new_start) not in block.kept_log or not first_beat(outputs, new_start):
+        raise SystemExit("drain_write: slot 0 from row %d is not decoded" % new_start)
+
+    # The threshold write one slot later must change slot 0 of the new grid.
+    staged = made_in(first_kept, DRAIN_LAST_SLOT, DRAIN_WRITE_PHASE)
+    moved = [write(staged + 16, request.address, request.data, exact=True)
+             if request.exact and request.not_before == staged else request
+             for request in requests]
+    _, late_outputs, _ = run_model(stimulus, moved, [], False)
+    window = slice(new_start + model.LATENCY, new_start + model.LATENCY + model.BEATS)
+    if late_outputs[window] == outputs[window]:
+        raise SystemExit("drain_write: slot 0 of the new grid does not show the thresholds")
+    return stimulus, requests, None
+
+
 RUNS = {
     "workload": run_workload,
     "settings": run_settings,
@@ -711,6 +793,7 @@ RUNS = {
     "start_state": run_start_state,
     "ties": run_ties,
     "grid_edges": run_grid_edges,
+    "drain_write": run_drain_write,
 }
 READBACK_ENTRIES = 6
 

@@ -149,8 +149,15 @@ module mlse_ring_node (
         ring_out_data <= input_data;
       end
     end else if (send) begin
+      // The core reset can be seen in the very cycle of the send, as it
+      // clears the core's acknowledge too, before the held reply has turned
+      // into an error. The reply then leaves as one.
       ring_out_valid <= 1'b1;
-      ring_out_data <= {4'd0, 1'b1, held_error, request_address, held_data};
+      if (core_reset_n) begin
+        ring_out_data <= {4'd0, 1'b1, held_error, request_address, held_data};
+      end else begin
+        ring_out_data <= {4'd0, 2'b11, request_address, 32'd0};
+      end
     end else begin
       ring_out_valid <= 1'b0;
       ring_out_data <= '0;

@@ -1982,7 +1982,7 @@ module mlse_tb;
         steps.push_back('{StepReadback, "", 0, SideNone});
         steps.push_back('{StepReset, "", 0, SideNone});
         steps.push_back('{StepOwn, "re-arm sweep", 0, SideRearmSweep});
-        steps.push_back('{StepCase, "drain_change", 0, SideNone});
+        steps.push_back('{StepCase, "drain_write", 0, SideNone});
         steps.push_back('{StepReadbackWritten, "", 0, SideNone});
       end
       // only with the bound checks, which deposit +drop_start into the drop counter

@@ -59,6 +59,8 @@ module ring_tb;
   logic        drop_clear;
   logic        adapt_enable;
   logic [20:0] thresholds;
+  logic        rearm_pending;
+  logic        slot_step;
   logic        rearm;
   logic        table_request;
   logic        table_write;
@@ -81,13 +83,14 @@ module ring_tb;
     .slot_boundary    (slot_boundary),
     .slot_number      (slot_number),
     .armed            (armed),
+    .slot_step        (slot_step),
     .draining         (draining),
     .load_done        (load_done),
     .drop_count       (drop_count),
     .drop_clear       (drop_clear),
     .adapt_enable     (adapt_enable),
     .thresholds       (thresholds),
-    .rearm            (rearm),
+    .rearm_pending    (rearm_pending),
     .table_request    (table_request),
     .table_write      (table_write),
     .table_index      (table_index),
@@ -123,7 +126,7 @@ module ring_tb;
       phase <= phase + 4'd1;
       if (slot_load) begin
         slot_number <= slot_load_value;
-      end else if (slot_boundary) begin
+      end else if (slot_boundary && slot_step) begin
         slot_number <= slot_number + 16'd1;
       end
       if (load_count < 64) begin
@@ -134,6 +137,13 @@ module ring_tb;
 
   assign slot_boundary = (grid_run && phase == 4'd15) || boundary_now;
   assign load_done = load_count == 64 && !load_hold;
+
+  // The real grid also holds its slot count at the boundary that ends a
+  // drain. The stand-in has no drain, so armed alone decides the step.
+  assign slot_step = armed;
+
+  // re-arm handed to the grid
+  assign rearm = slot_boundary && rearm_pending;
 
   // Table port stand-in. The ring's access is made in frame cycle f1
   // (phase 2 mod 4) once the load is done, and table_done follows in f2.
@@ -197,6 +207,8 @@ module ring_tb;
   logic        last_adapt = 1'b0;
   logic        last_drop_clear = 1'b0;
   logic        last_core_rst_n = 1'b0;
+  logic        last_step = 1'b0;
+  logic        last_rearm_pending = 1'b0;
 
   always @(negedge clk) begin
     #0.2;
@@ -205,11 +217,13 @@ module ring_tb;
         check(last_boundary, "setting changed outside a boundary");
         apply_count++;
         apply_boundary = boundary_count;
-        apply_slot = last_slot + 16'd1;
+        apply_slot = last_step ? last_slot + 16'd1 : last_slot;
       end
     end
+    if (core_rst_n && last_core_rst_n && last_rearm_pending && !rearm_pending) begin
+      check(last_boundary, "rearm_pending cleared outside a boundary cycle");
+    end
     if (rearm) begin
-      check(slot_boundary, "rearm outside a boundary cycle");
       rearm_count++;
     end
     if (drop_clear) begin
@@ -225,6 +239,80 @@ module ring_tb;
     last_adapt = adapt_enable;
     last_drop_clear = drop_clear;
     last_core_rst_n = core_rst_n;
+    last_step = slot_step;
+    last_rearm_pending = rearm_pending;
+  end
+
+  // Setup window of the flops that sample the other domain's reset. When a
+  // copy of that reset changes inside it, one flop is given the value that
+  // the previous value would have led to, as a later branch of the same net
+  // would, and the other flops keep what they took.
+  localparam realtime SETUP_WINDOW = 0.020;
+  localparam realtime DEPOSIT_DELAY = 0.001;
+
+  realtime     node_reset_changed = -1.0;
+  logic        node_request_other;
+  int          node_deposits = 0;
+  realtime     registers_reset_changed = -1.0;
+  logic        registers_in_access;
+  logic [6:0]  staged_low_other;
+  int          registers_deposits = 0;
+
+  // node's request flop
+  function automatic logic request_next(input logic core_reset_n);
+    if (!dut.node.ring_reset_n) begin
+      return 1'b0;
+    end
+    case (dut.node.state)
+      2'd0: return (dut.node.addressed && !dut.node.busy && core_reset_n) || dut.node.request;
+      2'd1: return dut.node.request && core_reset_n && !dut.node.acknowledge_seen;
+      2'd2: return dut.node.request;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  // core side's staged t0
+  function automatic logic [6:0] staged_low_next(input logic ring_reset_n);
+    if (!dut.registers.rst_n) begin
+      return THRESHOLDS_RESET[6:0];
+    end
+    if (dut.registers.state == 2'd1 && ring_reset_n && dut.registers.captured_write
+        && !dut.registers.refused && dut.registers.captured_address == ADDRESS_THRESHOLDS) begin
+      return dut.registers.captured_data[6:0];
+    end
+    return dut.registers.staged_thresholds[6:0];
+  endfunction
+
+  // Everything that the next-state functions read is steady between edges,
+  // so they are evaluated when the reset changes.
+  always @(dut.node.core_reset_n) begin
+    node_reset_changed = $realtime;
+    node_request_other = request_next(!dut.node.core_reset_n);
+  end
+
+  always @(posedge ring_clk) begin
+    if ($realtime > node_reset_changed && $realtime - node_reset_changed <= SETUP_WINDOW) begin
+      #(DEPOSIT_DELAY);
+      $display("  window: node request %0b -> %0b at %0t", dut.node.request, node_request_other, $realtime);
+      dut.node.request = node_request_other;
+      node_deposits++;
+    end
+  end
+
+  always @(dut.registers.ring_reset_n) begin
+    registers_reset_changed = $realtime;
+    registers_in_access = dut.registers.state == 2'd1;
+    staged_low_other = staged_low_next(!dut.registers.ring_reset_n);
+  end
+
+  always @(posedge clk) begin
+    if (registers_in_access && $realtime > registers_reset_changed
+        && $realtime - registers_reset_changed <= SETUP_WINDOW) begin
+      #(DEPOSIT_DELAY);
+      $display("  window: staged t0 %h -> %h at %0t", dut.registers.staged_thresholds[6:0], staged_low_other, $realtime);
+      dut.registers.staged_thresholds[6:0] = staged_low_other;
+      registers_deposits++;
+    end
   end
 
   // ring monitor
@@ -316,6 +404,29 @@ module ring_tb;
     last_latency = last_arrival - sent;
   endtask
 
+  // read of a value that is not known beforehand
+  task automatic read_back(input logic [7:0] address, output logic [31:0] value, input string what);
+    int          sent;
+    logic [45:0] data;
+    value = 'x;
+    send(packet(4'd0, KIND_READ, address, 32'd0), sent);
+    for (int i = 0; i < 400 && out_packets.size() == 0; i++) begin
+      @(negedge ring_clk);
+    end
+    if (out_packets.size() == 0) begin
+      check(1'b0, $sformatf("%s: no packet", what));
+    end else begin
+      data = out_packets.pop_front();
+      void'(out_cycles.pop_front());
+      check(data[45:32] == {4'd0, KIND_REPLY, address}, $sformatf("%s: packet %h is no reply to the read", what, data));
+      value = data[31:0];
+    end
+  endtask
+
+  function automatic logic [31:0] thresholds_register(input logic [20:0] value);
+    return {9'd0, value[20:14], 1'b0, value[13:7], 1'b0, value[6:0]};
+  endfunction
+
   task automatic read(input logic [7:0] address, input logic [31:0] expected, input string what);
     transfer(KIND_READ, address, 32'd0, KIND_REPLY, expected, REPLY_LATENCY, what);
   endtask
@@ -381,6 +492,7 @@ module ring_tb;
   logic [27:0] entry_before;
   logic [46:0] stream [];
   logic [31:0] index_before;
+  logic [31:0] staged_read;
 
   initial begin
     $timeformat(-9, 3, " ns", 0);
@@ -430,10 +542,13 @@ module ring_tb;
     check(table_accesses == accesses_before, "refused table write reached the table port");
     check(table_memory[0] == entry_before, "refused table write changed the table");
 
+    // first apply on a live grid, whose slot count steps at the boundary
     boundaries_before = boundary_count;
+    armed = 1'b1;
     set_grid(1'b1);
     wait_ring(3);
     set_grid(1'b0);
+    armed = 1'b0;
     check(apply_count == 1, "staged write applied once");
     check(apply_boundary == boundaries_before + 1, "staged write applied at the first boundary");
     check(apply_slot == 16'hBEF0, "applied at slot 0xBEF0");
@@ -450,6 +565,7 @@ module ring_tb;
     write_error(ADDRESS_TABLE_ENTRY, 32'h0123_4567, "TABLE_ENTRY write with effective enable");
     check(table_accesses == accesses_before, "refused table write reached the table port");
 
+    // second apply on an unarmed grid, which holds its slot count
     set_slot(16'h1233);
     boundaries_before = boundary_count;
     set_grid(1'b1);
@@ -459,7 +575,7 @@ module ring_tb;
     check(apply_boundary == boundaries_before + 1, "second write applied at the first boundary");
     check(!adapt_enable, "adapt_enable off");
     check(rearm_count == 1, "no rearm without a write of 1");
-    read(ADDRESS_CHANGE_SLOT, 32'h0000_1234, "CHANGE_SLOT second apply");
+    read(ADDRESS_CHANGE_SLOT, 32'h0000_1233, "CHANGE_SLOT second apply");
 
     write(ADDRESS_THRESHOLDS, 32'h0020_0060, "THRESHOLDS back to reset");
     set_grid(1'b1);
@@ -492,7 +608,7 @@ module ring_tb;
     check(rearm_count == rearm_before + 1, "staged rearm not applied at the boundary of the write");
     check(apply_count == applies_before + 1, "apply count at the boundary of the write");
     read(ADDRESS_STATUS, status(1'b1), "STATUS pending after a write in a boundary cycle");
-    read(ADDRESS_CHANGE_SLOT, {16'd0, boundary_slot + 16'd1}, "CHANGE_SLOT at the forced boundary");
+    read(ADDRESS_CHANGE_SLOT, {16'd0, boundary_slot}, "CHANGE_SLOT at the forced boundary");
     read(ADDRESS_CONTROL, 32'h0000_0000, "CONTROL after a write in a boundary cycle");
     set_grid(1'b1);
     wait_ring(3);
@@ -650,9 +766,13 @@ module ring_tb;
     read(ADDRESS_TABLE_INDEX, 32'd0, "TABLE_INDEX after core reset");
     read(ADDRESS_THRESHOLDS, 32'h0020_0060, "THRESHOLDS after core reset");
 
-    // Core reset in each ring cycle of a read. The reset is seen by the node
-    // at the end of cycle k, and a reply that it has already loaded for the
-    // ring by then stays a normal reply.
+    // Core reset in each ring cycle of a read. The node samples the reset
+    // through its synchronizer at the end of cycle k+2, and a reply that
+    // has left by then is a normal reply, from k = 6 on. Up to k = 5 the reply
+    // is an error. At k = 3 and 4 the reset clears the core's acknowledge
+    // while it is up, and the node's copy of the acknowledge falls at the
+    // same edge as its copy of the reset, so the error reply leaves early, at
+    // that edge.
     for (int k = 0; k <= 9; k++) begin
       @(negedge ring_clk);
       ring_in_valid = 1'b1;
@@ -671,8 +791,9 @@ module ring_tb;
           core_reset_pulse();
         end
       join
-      if (k <= 6) begin
-        expect_packet(packet(4'd0, KIND_ERROR, ADDRESS_ID, 32'd0), (k <= 1) ? sent + ERROR_LATENCY : -1,
+      if (k <= 5) begin
+        expect_packet(packet(4'd0, KIND_ERROR, ADDRESS_ID, 32'd0),
+                      (k <= 1) ? sent + ERROR_LATENCY + 1 + k : (k == 2) ? -1 : sent + ((k < 5) ? k + 3 : REPLY_LATENCY),
                       $sformatf("core reset in cycle %0d", k));
       end else begin
         expect_packet(packet(4'd0, KIND_REPLY, ADDRESS_ID, ID_VALUE), sent + REPLY_LATENCY,
@@ -722,16 +843,23 @@ module ring_tb;
     end
 
     // A ring reset that the core side sees in the cycle of its register
-    // write abandons the write.
+    // write abandons the write. The core side's copy of the reset falls two
+    // clk edges after ring_rst_n, so ring_rst_n falls in the cycle in which
+    // the request is in the first stage of its synchronizer, two cycles
+    // ahead of the access.
     write(ADDRESS_TABLE_INDEX, 32'h0000_0015, "TABLE_INDEX before a reset in the access cycle");
     fork
       send(packet(4'd0, KIND_WRITE, ADDRESS_TABLE_INDEX, 32'h0000_002A), sent);
       begin
         @(negedge clk);
-        while (!dut.registers.register_write) begin
+        while (!(dut.registers.request_sync.stage && !dut.registers.request_seen)) begin
           @(negedge clk);
         end
         ring_rst_n = 1'b0;
+        @(negedge clk);
+        @(negedge clk);
+        check(dut.registers.state == 2'd1 && !dut.registers.ring_reset_n,
+              "ring reset not seen by the core side in the access cycle");
       end
     join
     wait_ring(4);
@@ -830,6 +958,68 @@ module ring_tb;
     check(table_accesses == accesses_before, "abandoned table write reached the table");
     check(table_memory[12] == entry_before, "abandoned table write changed the table");
     read(ADDRESS_TABLE_ENTRY, {4'd0, entry_before}, "TABLE_ENTRY after the abandoned write");
+
+    // Core reset against the node's decision edge. The write is in the input
+    // register from ring edge E1, and rst_n falls 1 ps before E2, at which
+    // the node takes or refuses it.
+    $display("core reset at the decision edge");
+    set_grid(1'b1);
+    wait_ring(4);
+    check(dut.node.state == 2'd0 && !dut.request && !dut.acknowledge, "decision edge: handshake busy before the write");
+    @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_data = packet(4'd0, KIND_WRITE, ADDRESS_THRESHOLDS, 32'h0030_3030);
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    #9.999;
+    rst_n = 1'b0;
+    #100;
+    rst_n = 1'b1;
+    expect_packet(packet(4'd0, KIND_ERROR, ADDRESS_THRESHOLDS, 32'd0), -1, "decision edge: write");
+    wait_ring(4);
+    read(ADDRESS_ID, ID_VALUE, "decision edge: ID after the reset");
+    read(ADDRESS_STATUS, status(1'b0), "decision edge: STATUS after the reset");
+    read(ADDRESS_THRESHOLDS, 32'h0020_0060, "decision edge: THRESHOLDS after the reset");
+    check(thresholds == THRESHOLDS_RESET, $sformatf("decision edge: thresholds %h after the reset", thresholds));
+    expect_quiet(10, "decision edge: after the reads");
+
+    // Ring reset against the edge that ends the core side's access cycle.
+    // The grid is held, so a change that is made stays pending and shows in
+    // STATUS until a boundary is let through.
+    $display("ring reset at the end of the access");
+    reset_all();
+    set_grid(1'b0);
+    fork
+      send(packet(4'd0, KIND_WRITE, ADDRESS_THRESHOLDS, 32'h0030_3030), sent);
+      begin
+        @(negedge clk);
+        while (dut.registers.state != 2'd1) begin
+          @(negedge clk);
+        end
+        #0.526;
+        ring_rst_n = 1'b0;
+      end
+    join
+    #100;
+    ring_rst_n = 1'b1;
+    expect_quiet(20, "access end: reply after the ring reset");
+    check(dut.node.state == 2'd0 && dut.registers.state == 2'd0 && !dut.request && !dut.acknowledge,
+          "access end: handshake busy after the ring reset");
+    read_back(ADDRESS_THRESHOLDS, staged_read, "access end: THRESHOLDS");
+    check(staged_read == 32'h0020_0060 || staged_read == 32'h0030_3030,
+          $sformatf("access end: THRESHOLDS %h is neither the old nor the new value", staged_read));
+    read(ADDRESS_STATUS, status(staged_read == 32'h0030_3030), "access end: STATUS change pending as THRESHOLDS");
+    applies_before = apply_count;
+    set_grid(1'b1);
+    wait_ring(2);
+    set_grid(1'b0);
+    check(thresholds_register(thresholds) == staged_read,
+          $sformatf("access end: thresholds %h after a boundary, staged %h", thresholds, staged_read));
+    check(apply_count == applies_before + (staged_read == 32'h0030_3030),
+          "access end: apply count after a boundary");
+    read(ADDRESS_THRESHOLDS, staged_read, "access end: THRESHOLDS after a boundary");
+    $display("  window deposits: node %0d, core side %0d", node_deposits, registers_deposits);
 
     // end
     expect_quiet(10, "end of test");
