@@ -13,3 +13,6 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_TOP)/eco_vt.tcl
 export TOP_ECO_SETUP_MARGIN = 10
 export TOP_ECO_HOLD_MARGIN = 5
 export TOP_ECO_CLOCK_SLEW_SS = 70
+# Data nets at SS, 10 ps inside sign-off's 320 ps: the ECO's extraction read
+# top-g1's three pins over it exactly as sign-off did (322.7 ps)
+export TOP_ECO_DATA_SLEW_SS = 310

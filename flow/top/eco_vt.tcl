@@ -22,11 +22,17 @@
 #      exceeds TOP_ECO_CLOCK_SLEW_SS ps is swapped to SLVT (sign-off's limit
 #      is 60 ps at TT; top-q8's worst clock pin read 75.8 ps at SS and
 #      61.4 ps at TT);
+#   2b. data slew: the LVT driver of each other net with a pin over
+#      TOP_ECO_DATA_SLEW_SS ps at SS is swapped to SLVT, a delay cell too,
+#      since the slew repair also buffers with them (top-g1: an HB4xp67
+#      on the threshold broadcast to tile 2 left two pins 2.7 ps over
+#      sign-off's 320 ps);
 #   1b. then the capturing flip-flops of the paths still under the margin,
 #      for their shorter setup time;
 #   3. hold at FF, func and shift: a swapped cell on a path with hold slack
 #      under TOP_ECO_HOLD_MARGIN ps, or capturing one, is swapped back.
-# Hold buffers (HB*), latches and clock gates are never swapped.
+# Hold buffers (HB*) are swapped only in step 2b; latches and clock gates
+# are never swapped.
 # Every swap is printed (TOP-ECO lines) with its reason, and the counts at
 # the end.
 
@@ -39,7 +45,7 @@ proc top_eco_vt_mode {mode} {
 
 # the SLVT twin's name of an LVT logic cell (or flip-flop, if asked), or ""
 # where it must not swap
-proc top_eco_vt_twin {ref {registers 0}} {
+proc top_eco_vt_twin {ref {registers 0} {delay_cells 0}} {
     if {![regexp {^(.*)_ASAP7_75t_L$} $ref -> base]} {
         return ""
     }
@@ -47,7 +53,11 @@ proc top_eco_vt_twin {ref {registers 0}} {
         if {!$registers} {
             return ""
         }
-    } elseif {[regexp {^(HB|DHL|DLL|ICG|ASYNC|TAP|FILL|DECAP)} $base]} {
+    } elseif {[regexp {^HB} $base]} {
+        if {!$delay_cells} {
+            return ""
+        }
+    } elseif {[regexp {^(DHL|DLL|ICG|ASYNC|TAP|FILL|DECAP)} $base]} {
         return ""
     }
     set twin ${base}_ASAP7_75t_SL
@@ -141,6 +151,7 @@ proc top_eco_vt {} {
     set setup_margin $::env(TOP_ECO_SETUP_MARGIN)
     set hold_margin $::env(TOP_ECO_HOLD_MARGIN)
     set clock_slew $::env(TOP_ECO_CLOCK_SLEW_SS)
+    set data_slew $::env(TOP_ECO_DATA_SLEW_SS)
     set slow [lindex [sta::scenes] 0]
     set fast [lindex [sta::scenes] end]
     set swapped {}
@@ -229,6 +240,34 @@ proc top_eco_vt {} {
         }
     }
     puts "TOP-ECO clock slew: $count clock drivers swapped"
+
+    # 2b. data slew: the drivers of the other nets with a pin over the bound
+    set count 0
+    foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+        if {[catch {expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}} slew]} {
+            continue
+        }
+        if {$slew <= $data_slew} {
+            continue
+        }
+        set net [get_nets -of_objects $pin]
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            continue
+        }
+        set inst [get_cells -of_objects $driver]
+        set name [get_full_name $inst]
+        if {[dict exists $swapped $name]} {
+            continue
+        }
+        set twin [top_eco_vt_twin [get_property $inst ref_name] 0 1]
+        if {$twin ne ""} {
+            dict set swapped $name [get_property $inst ref_name]
+            top_eco_vt_replace $inst $twin "data slew [format %.1f $slew] ps at [get_full_name $pin]"
+            incr count
+        }
+    }
+    puts "TOP-ECO data slew: $count drivers swapped"
 
     # 3. hold, both modes: undo swaps on paths under the hold margin
     set undone 0
