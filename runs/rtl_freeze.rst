@@ -157,3 +157,39 @@ In tile-f1 the loop closes in one cycle at SS with +38.1 ps in engine 0
 and +54.9 ps in engine 1 (``make tile-acs-report`` on tile-f1's routed
 tile and sign-off run), against +140.5 and +146.5 ps with five copies in
 rel-1.2.
+
+Ring mends
+----------
+
+Two faults in the ring, each found with a directed input, are the reason for
+these changes: a reset asserted in the sampling window of the other
+domain's edge split the ring handshake, and ``CHANGE_SLOT`` named slot
+``S+18`` for a write that took effect at the boundary that ends a drain.
+Both mends were laid out in one run of each level.
+
+=========================================================  ==================================================
+change                                                     reason
+=========================================================  ==================================================
+each domain's reset reaches the other domain's logic       ``rst_n`` falling 1 ps before the ring edge that
+through a plain two-flop synchronizer on the receiving     takes a ``THRESHOLDS`` write: the node could end
+clock (``core_reset_ring_sync``,                           idle with its request up, the write was made after
+``ring_reset_core_sync``), which asserts on that clock     the reset and every later request was discarded;
+too                                                        ``ring_rst_n`` against the access cycle could half
+                                                           make a write
+the node's output register sends an error reply when it    with the reset seen two ring edges late, a reset
+sees the core reset in the cycle of the send               that cleared the core's acknowledge in ring cycles
+                                                           3 to 5 of a read let the normal reply leave
+``CHANGE_SLOT`` records ``slot_number + 1`` only when the  a write taking effect at the boundary that ends a
+slot counter steps at the boundary (the east copy's        drain recorded 40 (``S+18``) where the held count
+``stay_live``, port ``slot_step``)                         is 39
+=========================================================  ==================================================
+
+The unit bench of the ring (``make ring-unit``) and case ``drain_write`` in
+run ``grid_edges`` fail on the RTL before these changes and pass after them
+(testbench README, sections Unit bench of the ring and Runs).
+
+On the new RTL, ``signoff run --only lock,design,bench,coverage,mutants``
+passed on the top (mut-p14): every bench run, 100% of lines and branches,
+and 29 of 30 and 19 of 20 mutants, with release 1.2's two survivors (the
+inverted start compare and ``mark`` in ``hold_y_q``'s load). The tile's RTL
+did not change; its sign-off tile-g1 caught 28 of 30 and 18 of 20.
